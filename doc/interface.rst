@@ -49,15 +49,15 @@ A configuration packet has ``tuser[10]`` set on every beat and ends with ``tlast
 
 Command beat fields:
 
-================  ======================================================================
+=================  ======================================================================
 Bits of ``tdata``  Field
-================  ======================================================================
+=================  ======================================================================
 ``[3:0]``          opcode: 1 bitmap write to one partition, 2 bitmap write to all partitions, 3 counter read
 ``[6:4]``          partition, for opcode 1
 ``[15:8]``         bitmap word, for opcodes 1 and 2
 ``[23:16]``        consumer (0 to 255), for opcode 3
 other              ignored
-================  ======================================================================
+=================  ======================================================================
 
 =========================  ======================  =========================================================
 Command                    Beats                   Effect
@@ -110,7 +110,9 @@ Resets
 
 ``rst_n`` is the core reset. It must be held low for at least 2 cycles of ``clk``. Its assertion reaches the reset synchronizer asynchronously, and the top then holds the core in reset for 32 cycles after the synchronized release, so every pipeline, credit loop and merger handshake is cleared whatever the pin's length. During that time and in its first cycle ``s_axis_tready`` is low and every ``m_axisK_tvalid`` is low. After the reset each partition writes zero to its 256 bitmap words, which takes 256 cycles, and only then returns its bus credits. Events accepted before then wait in the top, and an event accepted in the first cycle after reset reaches no consumer. The drop counters are zero and every ring is empty. ``rst_n`` does not reset the test access port.
 
-``trst_n`` is the test reset. It must be held low for at least one cycle of ``tck``. It resets the test access port alone: the instruction becomes IDCODE and the BIST control register is cleared. If BIST was running it stops, and the core leaves BIST through the bitmap clear. Traffic is otherwise unaffected.
+``trst_n`` is the test reset. It must be held low for at least one cycle of ``tck``. It resets the test access port alone: the instruction becomes IDCODE and the BIST control register is cleared. If BIST was running it stops, and the core leaves BIST through the bitmap clear. Traffic is otherwise unaffected. Entering Test-Logic-Reset through ``tms`` has the same effect on the test access port as ``trst_n``.
+
+A core reset while ``run`` is set aborts BIST and restarts it once the reset ends, and the status word reads zero until the new run is done.
 
 Test access port
 ----------------

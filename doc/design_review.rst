@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it, and the cases that held were fixed in the plan. A second review of the plan added five cases. A case is serious where it loses or corrupts data, stops the engine, misses a stated figure or breaks a sign-off limit, and minor otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With entry ``n`` in bank ``n mod 4``, level rings put a whole event in one bank. After reset a 32-copy event took 59 cycles against 8.
+     - serious
+     - Entry ``n`` of consumer ``c`` is word ``8c + n/4`` of bank ``(n + c) mod 4``.
+     - ``+test=throughput``, 8 cycles for a 32-copy event from reset with the drain idle
+   * - 2
+     - The drain's bank reservation masked the cycle after the pick, not the write's cycle, so a read and a write met on one single-port bank.
+     - serious
+     - Writes take priority. The pick's bank set is registered, and the drain's read reaches the bank on the same edge as those writes.
+     - assertion of no read and write on one bank in one cycle, in every run, and ``+test=throughput`` with the drain reading
+   * - 3
+     - BIST ran under live traffic, and March data left on egress as copies under real consumer numbers.
+     - serious
+     - The core datapath is held in reset while BIST runs, and leaving BIST ends in the bitmap clear.
+     - ``+test=bist``, BIST started in mid-traffic
+   * - 4
+     - With no reset state in the bitmap SRAM, an early event reached consumers that never subscribed, and unknown values reached the ring pointers.
+     - serious
+     - Every core reset is followed by a clear of all 256 bitmap words before the first credits, and the top's credit counters reset to zero.
+     - ``+test=reset``, an event in the first cycle after reset, and the four-state simulation
+   * - 5
+     - ``s_axis_tready`` was still high in the first reset cycle, and a partition leaving reset late gave its counter 13 credits for 12 entries.
+     - serious
+     - ``s_axis_tready`` is gated by the synchronized reset, and the core reset is stretched to 32 cycles to cover every loop.
+     - ``+test=reset`` and ``+test=transfer``
+   * - 6
+     - Round-trip buffers behind every loop and a stage at every column made the top 25,000 to 28,000 cells against 16,000.
+     - serious
+     - Stages only where a wire needs one, small merger buffers behind a credit loop, and the partition's output queue covering its read pipeline.
+     - first synthesis of the top, counts in the run table
+   * - 7
+     - In the steady state a partition writes half a copy a cycle, so the power virus drove the crossbar at about an eighth of its rate.
+     - serious
+     - Power is taken over the ring-fill window and throughput over the steady state.
+     - ``+test=workload`` prints both windows, and the power check uses the ring-fill window
+   * - 8
+     - The kit's SRAM view charges 2.86 mW whatever the access, so it gives neither 4 mW nor 0.2 mW.
+     - serious
+     - A power view without power is derived at build time, and sign-off adds 4 mW to each SRAM.
+     - partition sign-off, macro power between 20 and 21 mW
+   * - 9
+     - A bitmap write returned no credit, and twelve of them to one partition stopped the ingress for good.
+     - minor
+     - Every bus item passes through the event queue and returns one credit there.
+     - ``+test=drops``, back-to-back configuration packets to one partition
+   * - 10
+     - With reads taking priority, a one-bank event took about 64 cycles against 32 and a spread event about 10 against 8.
+     - serious
+     - Writes take priority and the drain takes only banks that no write needs. A drain's wait ends within 255 cycles.
+     - ``+test=throughput``, spread and one-bank events with the drain idle and reading, and the longest drain wait against its bound
+   * - 11
+     - A late miscompare could set fail after done, and the TAP could read done without fail.
+     - minor
+     - Done rises after the last compare retires, and the status crosses to ``tck`` as one word qualified by done.
+     - ``+test=bist``, a fault in the last read element of one SRAM
+   * - 12
+     - A reset between the command and data beats left the data beat to be decoded as a command.
+     - minor
+     - After a reset unmarked configuration beats are discarded, and a packet of the wrong length is dropped.
+     - ``+test=reset``, a reset between the command and data beats
+   * - 13
+     - The outline did not add up, and the crossbar crosses the bitmap SRAM and bank 1 on M6 alone, where the straps want the same tracks.
+     - minor
+     - The outline starts near 795 x 263 um with partitions near 193 x 104 um, and M6 straps over those macros leave at least 600 tracks free.
+     - global-route congestion of the placed partition over those macros, in the run records, and the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 14
+     - The IR check took power from the ring-fill window, when the broadcast bus carries one event in eight cycles and egress is idle, which understated the spine beside the keep-out.
+     - serious
+     - The combined IR tile map takes each instance's higher activity of the ring-fill and steady-state windows.
+     - ``+test=workload`` windows and the combined IR tile map
+   * - 15
+     - With one egress port stalled, counter reads to its consumers could wait in the event queue and use up its credits, stopping all 256 consumers.
+     - serious
+     - One reply-pending bit per consumer outside the event queue, and reads of a pending consumer share one reply.
+     - ``+test=stall``, port 0 stalled with counter reads to its consumers
+   * - 16
+     - Two merger entries could not cover the four registers of the drain handshake, so with backlog only in the north partitions egress gave two copies a cycle.
+     - serious
+     - ``drain_ready`` is a credit pulse per freed entry, and the merger holds four entries per partition.
+     - ``+test=stall`` with backlog only in the north partitions
+   * - 17
+     - A ring reporting full at 8 entries passed every scoreboard check, since order and the drop counts still matched.
+     - serious
+     - The bench fails a dropped copy unless at least 32 earlier undropped copies for its consumer were undelivered when its event was accepted.
+     - ``+test=drops``, with a ring filled to exactly 32
+   * - 18
+     - After reset the ingress could not tell a new packet from the rest of an old one. It either lost a first bitmap write or sent a false reply.
+     - serious
+     - Command beats are marked by ``tuser[0]``, and after reset only unmarked configuration beats are discarded.
+     - ``+test=reset``, a bitmap write as the first packet and a reset between its beats

@@ -1,0 +1,35 @@
+include = "signoff/sfe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sfe/flow/results/asap7/sfe/base/1_synth.v"
+odb = "build/sfe/flow/results/asap7/sfe/base/6_final.odb"
+gds = "build/sfe/flow/results/asap7/sfe/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "sfe_partition"
+lef = "build/sfe_partition/views/sfe_partition.lef"
+gds = "build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.gds"
+lib = { slow = "build/sfe_partition/views/sfe_partition_slow.lib", typical = "build/sfe_partition/views/sfe_partition_typical.lib", fast = "build/sfe_partition/views/sfe_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfe_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sfe_bist.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
