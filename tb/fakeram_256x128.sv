@@ -1,0 +1,75 @@
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS = 128;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+  parameter corrupt_mem_on_X_p = 1;
+
+  output reg [BITS-1:0] rd_out;
+  input [ADDR_WIDTH-1:0] addr_in;
+  input we_in;
+  input [BITS-1:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  string path;
+  int generation;
+  int reads;
+
+  // random contents, since the macro has no reset state
+  initial begin
+    path = $sformatf("%m");
+    sfe_tb_pkg::memory_paths.push_back(path);
+    generation = -1;
+    reads = 0;
+    for (int i = 0; i < WORD_DEPTH; i++) begin
+      mem[i] = {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  function automatic logic [BITS-1:0] faulted(input logic [BITS-1:0] word);
+    logic [BITS-1:0] result;
+    result = word;
+    if (sfe_tb_pkg::fault_path == path) begin
+      if (generation != sfe_tb_pkg::fault_generation) begin
+        generation = sfe_tb_pkg::fault_generation;
+        reads = 0;
+      end
+      reads++;
+      if (reads >= sfe_tb_pkg::fault_first_read && reads <= sfe_tb_pkg::fault_last_read) begin
+        result[sfe_tb_pkg::fault_bit] = !word[sfe_tb_pkg::fault_bit];
+        sfe_tb_pkg::fault_hits++;
+      end
+    end
+    return result;
+  endfunction
+
+  // a write replaces the word, where the kit's model ORs it in
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
+        for (int j = 0; j < WORD_DEPTH; j++) begin
+          mem[j] <= 'x;
+        end
+        rd_out <= 'x;
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= mem[addr_in];
+      end else begin
+        rd_out <= faulted(mem[addr_in]);
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
