@@ -68,7 +68,7 @@
       "+test=drops",
       "+test=stall",
       "+test=bist",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=transfer",
       "+test=random +seed=1",
       "+test=random +seed=2"

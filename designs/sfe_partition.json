@@ -1,11 +1,9 @@
 {
   "top": "sfe_partition",
   "files": [
-    "rtl/sfe_synchronizer.sv",
     "rtl/sfe_clock_gate.sv",
     "rtl/sfe_sram_256x128.sv",
     "rtl/sfe_round_robin.sv",
-    "rtl/sfe_queue.sv",
     "rtl/sfe_bitmap_stage.sv",
     "rtl/sfe_event_queue.sv",
     "rtl/sfe_bist.sv",
@@ -35,7 +33,6 @@
     "top": "sfe_tb",
     "files": [
       "rtl/sfe_synchronizer.sv",
-      "rtl/sfe_clock_gate.sv",
       "rtl/sfe_queue.sv",
       "rtl/sfe_reset.sv",
       "rtl/sfe_tap.sv",
@@ -60,7 +57,7 @@
       "+test=drops",
       "+test=stall",
       "+test=bist",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=transfer",
       "+test=random +seed=1",
       "+test=random +seed=2"

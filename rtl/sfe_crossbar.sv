@@ -18,6 +18,15 @@ module sfe_crossbar #(
   output logic [3:0][127:0]       bank_write_data
 );
 
+  // checks start once a reset has arrived, since the partition's reset is itself a register
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [3:0]        write_request;
   logic [3:0]        read_request;
   logic [3:0][7:0]   copy_address;
@@ -79,7 +88,7 @@ module sfe_crossbar #(
   assign written = written_by_bank[0] | written_by_bank[1] | written_by_bank[2] | written_by_bank[3];
 
   // checks
-  no_read_on_write: assert property (@(posedge clk) disable iff (reset) (write_request & read_request) == 4'b0000);
-  one_read: assert property (@(posedge clk) disable iff (reset) (read_request & (read_request - 4'd1)) == 4'b0000);
+  no_read_on_write: assert property (@(posedge clk) disable iff (reset || !checks_armed) (write_request & read_request) == 4'b0000);
+  one_read: assert property (@(posedge clk) disable iff (reset || !checks_armed) (read_request & (read_request - 4'd1)) == 4'b0000);
 
 endmodule

@@ -25,6 +25,15 @@ module sfe_drain #(
   output logic [127:0]      queue_data
 );
 
+  // checks start once a reset has arrived, since the partition's reset is itself a register
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [31:0]           reply_pending;
@@ -211,8 +220,8 @@ module sfe_drain #(
   assign queue_data = channel_reply ? {96'b0, reply_count} : (channel_west ? west_data : east_data);
 
   // checks
-  reservation_bound: assert property (@(posedge clk) disable iff (reset) reserved <= COUNT_BITS'(DEPTH));
-  one_choice: assert property (@(posedge clk) disable iff (reset) !(choose_copy && choose_reply));
-  send_reserved: assert property (@(posedge clk) disable iff (reset) !(send && reserved == '0));
+  reservation_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed) reserved <= COUNT_BITS'(DEPTH));
+  one_choice: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(choose_copy && choose_reply));
+  send_reserved: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(send && reserved == '0));
 
 endmodule

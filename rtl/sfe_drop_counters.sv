@@ -8,6 +8,15 @@ module sfe_drop_counters (
   output logic [31:0] reply_count
 );
 
+  // checks start once a reset has arrived, since the partition's reset is itself a register
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int LOW_BITS = 7;
   localparam int HIGH_BITS = 32 - LOW_BITS;
 
@@ -128,7 +137,7 @@ module sfe_drop_counters (
     assign high[c] = high_value;
 
     // checks
-    carry_served: assert property (@(posedge clk) disable iff (reset) !(wrap && carry[c] && !serve));
+    carry_served: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(wrap && carry[c] && !serve));
   end
 
 endmodule

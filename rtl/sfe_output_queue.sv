@@ -17,6 +17,15 @@ module sfe_output_queue #(
   output logic [127:0] drain_data
 );
 
+  // checks start once a reset has arrived, since the partition's reset is itself a register
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(MERGE_CREDITS + 1);
@@ -108,7 +117,7 @@ module sfe_output_queue #(
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(queue_write && count == COUNT_BITS'(DEPTH) && !send));
-  credit_bound: assert property (@(posedge clk) disable iff (reset) credits <= CREDIT_BITS'(MERGE_CREDITS));
+  no_overflow: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(queue_write && count == COUNT_BITS'(DEPTH) && !send));
+  credit_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed) credits <= CREDIT_BITS'(MERGE_CREDITS));
 
 endmodule

@@ -23,6 +23,15 @@ module sfe_replicate #(
   output logic [LANES-1:0][127:0] lane_payload
 );
 
+  // checks start once a reset has arrived, since the partition's reset is itself a register
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] KIND_EVENT = 2'd0;
   localparam logic [1:0] KIND_COUNTER_READ = 2'd2;
 
@@ -292,8 +301,8 @@ module sfe_replicate #(
   end
 
   // checks
-  done_exact: assert property (@(posedge clk) disable iff (reset) current_done == (current_left == '0));
-  one_copy_per_ring: assert property (@(posedge clk) disable iff (reset) (current_write & next_write) == '0);
-  lanes_bound: assert property (@(posedge clk) disable iff (reset) LANES == 4 || !(&bank_taken));
+  done_exact: assert property (@(posedge clk) disable iff (reset || !checks_armed) current_done == (current_left == '0));
+  one_copy_per_ring: assert property (@(posedge clk) disable iff (reset || !checks_armed) (current_write & next_write) == '0);
+  lanes_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed) LANES == 4 || !(&bank_taken));
 
 endmodule

@@ -12,6 +12,15 @@ module sfe_ring_pointers (
   output logic [31:0][4:0] head_slot
 );
 
+  // checks start once a reset has arrived, since the partition's reset is itself a register
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 32; c++) begin : ring
     localparam logic [3:0] FIRST_BANK = 4'(1 << (c % 4));
 
@@ -54,9 +63,9 @@ module sfe_ring_pointers (
     assign head_bank[c] = 4'(1 << ((c + int'(head[1:0])) % 4));
 
     // checks
-    ring_bound: assert property (@(posedge clk) disable iff (reset) !(write[c] && full[c]) && (!full[c] || tail == head));
-    writes_in_flight: assert property (@(posedge clk) disable iff (reset) 5'(tail - written_tail) <= 5'd2);
-    read_written: assert property (@(posedge clk) disable iff (reset) !(read[c] && !nonempty[c]));
+    ring_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(write[c] && full[c]) && (!full[c] || tail == head));
+    writes_in_flight: assert property (@(posedge clk) disable iff (reset || !checks_armed) 5'(tail - written_tail) <= 5'd2);
+    read_written: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(read[c] && !nonempty[c]));
   end
 
 endmodule
