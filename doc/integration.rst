@@ -122,20 +122,25 @@ Loop depths and stage counts
 
 These figures depend on the RTL as built. The specification refers to this table for them.
 
-=================================================  ================================  ==================================================
+=================================================  ================================  ==============================================
 Figure                                             Planned                           As built
-=================================================  ================================  ==================================================
-broadcast bus stages, issue to the last column     one where a wire needs it         to come from the top RTL
-credit round trip                                  at most the event queue depth     to come from the top and partition RTL
-event queue depth (``QUEUE_DEPTH``)                12                                to come from the partition RTL
-merger entries per partition                       4                                 to come from the top RTL
-egress stages per port                             one where a wire needs it         to come from the top RTL
-egress output buffer depth                         at least its credit loop          to come from the top RTL
-reset distribution delay to the partitions         a few cycles                      to come from the top RTL
-longest loop across the partition boundary         less than 32 cycles with the      to come from the top and partition RTL
+=================================================  ================================  ==============================================
+broadcast bus stages, issue to the last column     one where a wire needs it         4, one at each column
+credit round trip, columns 0 to 3                  at most the event queue depth     6, 8, 10 and 12 cycles (2k + 6)
+event queue depth (``QUEUE_DEPTH``)                12                                12, the head register included
+merger entries per partition                       4                                 4, for a loop of 4 cycles
+partition output queue                             covers the read pipeline          5 entries, for a loop of 5 cycles
+egress stages, ports 0 to 3                        one where a wire needs it         3, 2, 1 and 0
+egress output buffer depth, ports 0 to 3           at least its credit loop          8, 6, 4 and 2, each equal to its loop
+ingress buffer                                     covers the ready register         3 entries
+reset distribution delay to column k               a few cycles                      k + 2 cycles after the top's reset register
+longest loop across the partition boundary         less than 32 cycles with the      about 17 cycles
                                                    distribution delay
-partition input port to first bank write           7 cycles                          to come from the partition RTL
-=================================================  ================================  ==================================================
+partition input port to first bank write           7 cycles                          7 cycles (head visible after edge 3,
+                                                                                     SRAM write at edge 7)
+=================================================  ================================  ==============================================
+
+The credit round trip of column 3 equals the queue depth, so the bus sustains one item per cycle with no spare credit. With 11 credits a simulation of 400 events with no copies took 436 cycles. A register added between the partition's input and its queue entry would need a queue depth of 13. The round-trip and buffer figures were measured in simulation of the RTL with stand-in and real partitions.
 
 Results for integration
 -----------------------

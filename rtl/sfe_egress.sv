@@ -26,8 +26,17 @@ module sfe_egress #(
   logic [PASSES:0]       pipe_valid;
   logic [ITEM_WIDTH-1:0] pipe_item [PASSES + 1];
   logic [PASSES:0]       credit_pipe;
+  logic                  buffer_valid;
+  logic [ITEM_WIDTH-1:0] buffer_item;
+  logic                  buffer_pop;
   logic                  out_valid;
   logic [ITEM_WIDTH-1:0] out_item;
+  logic                  out_load;
+  logic                  out_clock;
+  logic                  extra_valid;
+  logic [ITEM_WIDTH-1:0] extra_item;
+  logic                  extra_load;
+  logic                  extra_clock;
   logic                  handshake;
 
   // stages along the spine, one for each column passed
@@ -69,7 +78,7 @@ module sfe_egress #(
 
   assign credit_return = credit_pipe[PASSES];
 
-  // output buffer, whose head drives the port
+  // output buffer
   sfe_queue #(
     .WIDTH (ITEM_WIDTH),
     .DEPTH (DEPTH)
@@ -79,19 +88,68 @@ module sfe_egress #(
     .scan_en    (scan_en),
     .push       (pipe_valid[PASSES]),
     .push_data  (pipe_item[PASSES]),
-    .pop        (handshake),
-    .head_valid (out_valid),
-    .head_data  (out_item)
+    .pop        (buffer_pop),
+    .head_valid (buffer_valid),
+    .head_data  (buffer_item)
   );
 
-  assign m_axis_tvalid = out_valid & enable;
+  // the buffer pops on the skid stage's registered space, so m_axis_tready reaches only the two
+  // port registers and not the buffer's pointers and clock gates, which sit far from the pins.
+  assign buffer_pop = buffer_valid & !extra_valid;
   assign handshake = m_axis_tvalid & m_axis_tready;
+  assign out_load = !out_valid | handshake;
+  assign extra_load = buffer_pop & !out_load;
 
+  // port register
+  sfe_clock_gate out_gate (
+    .clk         (clk),
+    .enable      (out_load & (extra_valid | buffer_pop)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_item <= extra_valid ? extra_item : buffer_item;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= extra_valid | buffer_pop;
+    end
+  end
+
+  // skid register
+  sfe_clock_gate extra_gate (
+    .clk         (clk),
+    .enable      (extra_load),
+    .test_enable (scan_en),
+    .gated_clk   (extra_clock)
+  );
+
+  always_ff @(posedge extra_clock) begin
+    extra_item <= buffer_item;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      extra_valid <= 1'b0;
+    end else if (out_load) begin
+      extra_valid <= 1'b0;
+    end else if (extra_load) begin
+      extra_valid <= 1'b1;
+    end
+  end
+
+  assign m_axis_tvalid = out_valid & enable;
+
+  // a credit leaves with each item that the buffer frees
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_pipe[0] <= 1'b0;
     end else begin
-      credit_pipe[0] <= handshake;
+      credit_pipe[0] <= buffer_pop;
     end
   end
 

@@ -70,14 +70,15 @@ module sfe_reset (
 
   // A second synchronizer at the east edge drops the egress valids as soon as rst_n falls. they
   // stay low until the column reset has reached the output registers, since a short rst_n pulse
-  // releases this synchronizer before the reset has travelled the spine.
+  // releases this synchronizer before the reset has travelled the spine. it takes the west
+  // release as its input, because synthesis merges two synchronizers of a constant into one.
   sfe_synchronizer #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) egress_synchronizer (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (1'b1),
+    .d     (release_west),
     .q     (release_east)
   );
 

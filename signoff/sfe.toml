@@ -1,4 +1,4 @@
-include = "signoff/sfe.limits.toml"
+include = ["signoff/sfe.limits.toml", "flow/sfe/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -33,3 +33,36 @@ sdc = ["constraints/sfe_bist.sdc"]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# test access port: the tester launches tms and tdi on the falling edge of tck
+[[timing.port]]
+name = ["tms", "tdi"]
+input_ns = [20.0, 24.0]
+
+# tdo leaves on the falling edge and is sampled on the rising edge
+[[timing.port]]
+name = ["tdo"]
+output_ns = [0.0, 10.0]
+
+# scan shift at 100 MHz, 40% of the cycle outside on each side
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["s_axis*"]
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["m_axis*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]

@@ -1,0 +1,77 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_WORK := build/sfe
+TOP_CONFIG := flow/sfe/config.mk
+TOP_RESULTS := $(TOP_WORK)/flow/results/asap7/sfe/base
+TOP_RTL ?= $(shell tclsh flow/sfe/rtl_files.tcl rtl)
+TOP_VIEWS ?= build/sfe_partition/views
+TOP_NUM_CORES ?= 4
+
+# the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(TOP_WORK)/flow \
+	NUM_CORES=$(TOP_NUM_CORES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
+	VERILOG_FILES='$(abspath $(TOP_RTL))'
+
+TOP_STAGE = tclsh flow/lib/stage.tcl
+TOP_STAGES = $(TOP_WORK)/stages
+TOP_SETTINGS = cores=$(TOP_NUM_CORES) dont_use=$(TOP_DONT_USE) views=$(TOP_VIEWS)
+TOP_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+TOP_PARTITION_VIEWS = $(TOP_VIEWS)/sfe_partition.lef $(TOP_VIEWS)/sfe_partition_slow.lib $(TOP_VIEWS)/sfe_partition_fast.lib
+
+TOP_SYNTH_VARIABLES := DESIGN_* PLATFORM VERILOG_* SDC_* ADDITIONAL_* CORNER* *_LIB_FILES ASAP7_USE_VT SYNTH_* ABC_* ADDER_MAP_FILE
+TOP_SYNTH_FILES = $(TOP_RTL) constraints/sfe_func.sdc $(TOP_PARTITION_VIEWS)
+
+TOP_FLOORPLAN_VARIABLES := TOP_* DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL PDN_TCL *_ROUTING_LAYER TAP*
+TOP_FLOORPLAN_FILES = flow/sfe/floorplan.tcl flow/sfe/scan.tcl flow/sfe/pdn.tcl flow/sfe/bumps.csv $(TOP_LIBRARY)
+
+TOP_PLACE_VARIABLES := PLACE_* GPL_* POST_GLOBAL_PLACE_* *_SLACK_MARGIN CELL_PAD_*
+TOP_PLACE_FILES = flow/sfe/stitch.tcl $(TOP_LIBRARY)
+
+# top_stage: stage, previous stage, variables, files, clean targets, build targets
+define top_stage
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) $(1) '$(2)' $(TOP_CONFIG) '$(3)' '$(TOP_SETTINGS)' $(4); then \
+		$(TOP_ORFS) $(5) && \
+		$(TOP_ORFS) $(6) && \
+		$(TOP_STAGE) stamp $(TOP_STAGES) $(1); \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-report top-bumps top-check top-check-faults top-picture
+
+top-synth:
+	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+top-floorplan: top-synth
+	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_VARIABLES),$(TOP_FLOORPLAN_FILES),clean_floorplan clean_place clean_cts clean_route clean_finish,do-floorplan)
+
+top-place: top-floorplan
+	$(call top_stage,place,floorplan,$(TOP_PLACE_VARIABLES),$(TOP_PLACE_FILES),clean_place clean_cts clean_route clean_finish,do-place)
+
+top-report: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
+
+# the bump map is committed, and this rewrites it from the gridded floorplan
+top-bumps: top-floorplan
+	openroad -exit -no_splash -no_init -threads $(TOP_NUM_CORES) flow/sfe/bumps.tcl -db $(TOP_RESULTS)/2_floorplan.odb
+
+top-check: top-place
+	openroad -exit -no_splash -no_init scripts/check_top_floorplan.tcl -db $(TOP_RESULTS)/3_place.odb
+
+# the check must fail on a placed top with known faults
+top-check-faults: top-place
+	@if TOP_CHECK_CASE=tests/cases/top_floorplan_faults.tcl openroad -exit -no_splash -no_init \
+		scripts/check_top_floorplan.tcl -db $(TOP_RESULTS)/3_place.odb > $(TOP_WORK)/check_faults.log 2>&1; then \
+		cat $(TOP_WORK)/check_faults.log; echo "the floorplan check passed a top with faults"; exit 1; \
+	fi
+	grep -E '^FAIL|passed' $(TOP_WORK)/check_faults.log
+
+top-picture: top-place
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/sfe/picture.tcl

@@ -1,0 +1,57 @@
+export DESIGN_NAME = sfe
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# partition views
+
+export PARTITION_VIEWS ?= $(TOP_ROOT)/build/sfe_partition/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/sfe_partition.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/sfe_partition_slow.lib
+
+# synthesis
+# sfe_partition has a Liberty view here, so synthesis reads it as a black box.
+
+export VERILOG_FILES ?= $(shell tclsh $(TOP_ROOT)/flow/sfe/rtl_files.tcl $(TOP_ROOT)/rtl)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_ROOT)/constraints/sfe_func.sdc
+export SDC_SCAN_FREE = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# timing corners
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sfe_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sfe_partition_fast.lib
+
+# floorplan
+# the partitions stand flush with the die edges. The spine between the rows starts on the first row
+# boundary above the south row, and the floorplan keeps rows only there.
+
+export TOP_CHANNEL = 6.48
+export TOP_SPINE = 55.08
+TOP_OUTLINE := $(shell awk -v channel=$(TOP_CHANNEL) -v spine=$(TOP_SPINE) \
+  '/^ *SIZE/ { printf "%.3f %.3f", 4 * $$2 + 3 * channel, 2 * int($$4 / 0.27 + 0.9999) * 0.27 + spine; exit }' \
+  $(PARTITION_VIEWS)/sfe_partition.lef)
+export DIE_AREA = 0 0 $(TOP_OUTLINE)
+export CORE_AREA = 0 0 $(TOP_OUTLINE)
+export FOOTPRINT_TCL = $(TOP_ROOT)/flow/sfe/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/sfe/scan.tcl
+export TOP_BUMPS = $(TOP_ROOT)/flow/sfe/bumps.csv
+export PDN_TCL = $(TOP_ROOT)/flow/sfe/pdn.tcl
+
+# placement
+
+export PLACE_DENSITY = 0.60
+# the spine is 12% full, and with the partitions obstructed on every routing layer the routability mode
+# kept inflating and reverting without converging, so placement is driven by wire length and timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/sfe/stitch.tcl
+
+# routing
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
