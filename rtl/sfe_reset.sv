@@ -91,9 +91,10 @@ module sfe_reset (
   end
 
   // the ports close on the synchronized run level itself, a few cycles before the datapath
-  // reset has travelled the spine.
+  // reset has travelled the spine. the east copy is qualified by the east release, which
+  // changes nothing at the port and keeps synthesis from merging it with the partition copies.
   always_ff @(posedge clk) begin
-    bist_east <= bist_run;
+    bist_east <= bist_run & release_east;
   end
 
   assign ingress_enable = release_west & !bist_run;
