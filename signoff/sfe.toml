@@ -7,9 +7,11 @@ synth = "build/sfe/flow/results/asap7/sfe/base/1_synth.v"
 odb = "build/sfe/flow/results/asap7/sfe/base/6_final.odb"
 gds = "build/sfe/flow/results/asap7/sfe/base/6_final.gds"
 
+# the power view keeps the kit's timing and drops its per-edge power, and [power] adds 4 mW per instance
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+lib = { slow = "build/sfe_partition/views/fakeram_256x128.lib", typical = "build/sfe_partition/views/fakeram_256x128.lib", fast = "build/sfe_partition/views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "sfe_partition"
@@ -33,6 +35,7 @@ sdc = ["constraints/sfe_bist.sdc"]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+macro_mw.fakeram_256x128 = 4.0
 
 # test access port: the tester launches tms and tdi on the falling edge of tck
 [[timing.port]]
@@ -66,3 +69,10 @@ name = ["m_axis*"]
 modes = ["shift"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
+
+# scan chains are stitched after placement, and functional mode holds the scan controls low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"

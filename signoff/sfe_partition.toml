@@ -7,9 +7,11 @@ synth = "build/sfe_partition/flow/results/asap7/sfe_partition/base/1_synth.v"
 odb = "build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.odb"
 gds = "build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.gds"
 
+# the power view keeps the kit's timing and drops its per-edge power, and [power] adds 4 mW per instance
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+lib = { slow = "build/sfe_partition/views/fakeram_256x128.lib", typical = "build/sfe_partition/views/fakeram_256x128.lib", fast = "build/sfe_partition/views/fakeram_256x128.lib" }
 
 [[mode]]
 name = "func"
@@ -28,3 +30,10 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 macro_mw.fakeram_256x128 = 4.0
+
+# scan chains are stitched after placement, and functional mode holds the scan controls low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
