@@ -1,0 +1,107 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+PARTITION_WORK := build/sfe_partition
+PARTITION_CONFIG := flow/sfe_partition/config.mk
+PARTITION_FLOW := $(PARTITION_WORK)/flow
+PARTITION_RESULTS := $(PARTITION_FLOW)/results/asap7/sfe_partition/base
+PARTITION_RTL ?= $(sort $(wildcard rtl/*.sv))
+PARTITION_NUM_CORES ?= 4
+
+# the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
+PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PARTITION_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(PARTITION_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(PARTITION_FLOW) \
+	NUM_CORES=$(PARTITION_NUM_CORES) \
+	DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+	VERILOG_FILES='$(abspath $(PARTITION_RTL))'
+
+PARTITION_STAGE = tclsh flow/lib/stage.tcl
+PARTITION_SETTINGS = cores=$(PARTITION_NUM_CORES) dont_use=$(PARTITION_DONT_USE)
+
+PARTITION_SYNTH_VARIABLES := DESIGN_* PLATFORM VERILOG_* SDC_* SRAM_VIEW ADDITIONAL_* CORNER* *_LIB_FILES ASAP7_USE_VT SYNTH_* ABC_* ADDER_MAP_FILE
+PARTITION_SYNTH_FILES = $(PARTITION_RTL) constraints/sfe_partition_func.sdc flow/sfe_partition/sram_view.tcl
+
+PARTITION_FLOORPLAN_VARIABLES := DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_* PDN_TCL *_ROUTING_LAYER TAP*
+PARTITION_FLOORPLAN_FILES = flow/sfe_partition/floorplan.tcl flow/sfe_partition/scan.tcl flow/sfe_partition/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl
+
+PARTITION_PLACE_VARIABLES := PLACE_* GPL_* POST_GLOBAL_PLACE_TCL CELL_PAD_*
+PARTITION_PLACE_FILES = flow/sfe_partition/stitch.tcl flow/lib/scan.tcl
+
+PARTITION_CTS_VARIABLES := PARTITION_SDC *_CTS_* CTS_* SKIP_CTS_REPAIR_TIMING *_SLACK_MARGIN
+PARTITION_CTS_FILES = flow/sfe_partition/clock_sinks.tcl flow/sfe_partition/clock.tcl flow/lib/clock.tcl
+
+PARTITION_ROUTE_VARIABLES := *ROUTING_LAYER* *_GLOBAL_ROUTE_* *_DETAIL_ROUTE_* SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_* FILL_*
+PARTITION_ROUTE_FILES =
+
+PARTITION_FINAL_VARIABLES := *_FINAL_REPORT_* *_DENSITY_FILL_* GDS_*
+PARTITION_FINAL_FILES =
+
+# arguments are the stage, the stage before it, its config variables and files, and its clean and build targets
+define partition_stage
+	@if ! $(PARTITION_STAGE) check $(PARTITION_WORK)/stages $(1) '$(2)' $(PARTITION_CONFIG) '$(3)' '$(PARTITION_SETTINGS)' $(4); then \
+		$(PARTITION_ORFS) $(5) && \
+		$(PARTITION_ORFS) $(6) && \
+		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages $(1); \
+	fi
+endef
+
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-abstract partition-report partition-check partition-check-bad partition-picture
+
+$(PARTITION_WORK)/views/fakeram_256x128.lib: flow/sfe_partition/sram_view.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/sfe_partition/sram_view.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $@
+
+partition-synth: $(PARTITION_WORK)/views/fakeram_256x128.lib
+	$(call partition_stage,synth,,$(PARTITION_SYNTH_VARIABLES),$(PARTITION_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/1_synth.v
+
+partition-floorplan: partition-synth
+	$(call partition_stage,floorplan,synth,$(PARTITION_FLOORPLAN_VARIABLES),$(PARTITION_FLOORPLAN_FILES),clean_floorplan clean_place clean_cts clean_route clean_finish,do-floorplan)
+
+partition-place: partition-floorplan
+	$(call partition_stage,place,floorplan,$(PARTITION_PLACE_VARIABLES),$(PARTITION_PLACE_FILES),clean_place clean_cts clean_route clean_finish,do-place)
+
+partition-cts: partition-place
+	$(call partition_stage,cts,place,$(PARTITION_CTS_VARIABLES),$(PARTITION_CTS_FILES),clean_cts clean_route clean_finish,do-cts)
+
+partition-route: partition-cts
+	$(call partition_stage,route,cts,$(PARTITION_ROUTE_VARIABLES),$(PARTITION_ROUTE_FILES),clean_route clean_finish,do-route)
+
+partition-final: partition-route
+	$(call partition_stage,final,route,$(PARTITION_FINAL_VARIABLES),$(PARTITION_FINAL_FILES),clean_finish,do-final do-gds)
+
+# one session a corner, because with several corners loaded every view gets the slow clock-to-output
+PARTITION_ABSTRACT_SOURCE ?= 6_final
+partition-abstract: $(if $(filter 4_cts,$(PARTITION_ABSTRACT_SOURCE)),partition-cts,partition-final)
+	for corner in slow typ fast; do \
+		$(PARTITION_ORFS) run CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) RUN_LOG_NAME_STEM=abstract_$$corner \
+			RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/abstract.tcl || exit 1; \
+	done
+
+PARTITION_REPORT_STAGE ?= 3_place
+partition-report:
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/report.tcl REPORT_STAGE=$(PARTITION_REPORT_STAGE) \
+		RUN_LOG_NAME_STEM=$(PARTITION_REPORT_STAGE)_report
+
+partition-check: partition-place
+	CHECK_DATABASE=$(PARTITION_RESULTS)/3_place.odb CHECK_CONFIG=$(PARTITION_CONFIG) \
+		openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# the check must fail on a partition with a turned SRAM, a pin off the south edge, a broken chain and M7 routing
+PARTITION_BAD_CASE := tests/cases/check_floorplan_bad
+partition-check-bad: partition-place
+	CHECK_SOURCE=$(PARTITION_RESULTS)/3_place.odb CHECK_DATABASE=$(PARTITION_WORK)/check_bad.odb \
+		openroad -exit -no_splash -no_init $(PARTITION_BAD_CASE)/damage.tcl
+	CHECK_DATABASE=$(PARTITION_WORK)/check_bad.odb CHECK_CONFIG=$(PARTITION_BAD_CASE)/config.mk \
+		openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > $(PARTITION_WORK)/check_bad.log 2>&1; \
+		test $$? -eq 1
+	while read -r line; do grep -qF "$$line" $(PARTITION_WORK)/check_bad.log || { echo "missing: $$line"; exit 1; }; done \
+		< $(PARTITION_BAD_CASE)/expected.txt
+	@echo "check_floorplan failed on the bad partition as it should"
+
+partition-picture: partition-place
+	PICTURE_DATABASE=$(PARTITION_RESULTS)/3_place.odb PICTURE_FILE=runs/sfe_partition_placed.png \
+		openroad -python -exit -no_splash flow/lib/picture.py
