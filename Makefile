@@ -1,12 +1,13 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench early signoff clean
+.PHONY: all ci bench signoff signoff-partition signoff-top clean
 
 all: partition-place top-place
 
 include flow/sfe_partition.mk
 include flow/sfe.mk
+include scripts/scripts.mk
 
 # checks on the sources alone
 bench:
@@ -17,3 +18,13 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# every level from RTL to GDS, the sign-off of each, and the project's own scripts
+signoff-partition: partition-final partition-abstract
+	signoff run signoff/sfe_partition.toml --out build/signoff/sfe_partition
+
+signoff-top: signoff-partition top-final
+	signoff run signoff/sfe.toml --out build/signoff/sfe
+
+signoff: signoff-top
+	$(MAKE) scan-flush flat-timing ir-map slvt

@@ -16,6 +16,9 @@ if tests/xcheck/run.sh +skip_reset > "$out/xcheck_bad.log" 2>&1; then
   exit 1
 fi
 
+# the project's own scripts on their bad inputs
+make scan-flush-bad ir-map-bad slvt-bad
+
 # partition through global placement, and its floorplan targets
 make partition-place
 make partition-check

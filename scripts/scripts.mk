@@ -1,0 +1,134 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+SCRIPTS_WORK := build/scripts
+SCRIPTS_PARTITION_RESULTS ?= build/sfe_partition/flow/results/asap7/sfe_partition/base
+SCRIPTS_TOP_RESULTS ?= build/sfe/flow/results/asap7/sfe/base
+SCRIPTS_PARTITION_SIGNOFF ?= build/signoff/sfe_partition
+SCRIPTS_TOP_SIGNOFF ?= build/signoff/sfe
+SCRIPTS_OPENROAD = openroad -exit -no_splash -threads 1
+
+# the latest database that each flow has written
+scripts_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+SCRIPTS_PARTITION_DATABASE ?= $(call scripts_stage,$(SCRIPTS_PARTITION_RESULTS))
+SCRIPTS_TOP_DATABASE ?= $(call scripts_stage,$(SCRIPTS_TOP_RESULTS))
+
+.PHONY: scripts-netlists scan-flush scan-flush-flat scan-flush-bad flat-timing flat-timing-bad ir-map ir-map-placed ir-map-bad slvt slvt-bad
+
+# netlists of the latest stage of both flows
+scripts-netlists:
+	@test -n "$(SCRIPTS_PARTITION_DATABASE)" || { echo "FAIL: the partition flow has no placed database"; exit 1; }
+	@test -n "$(SCRIPTS_TOP_DATABASE)" || { echo "FAIL: the top flow has no placed database"; exit 1; }
+	mkdir -p $(SCRIPTS_WORK)
+	NETLIST_DATABASE=$(SCRIPTS_PARTITION_DATABASE) NETLIST_FILE=$(SCRIPTS_WORK)/sfe_partition.v \
+		$(SCRIPTS_OPENROAD) scripts/scan_flush/write_netlist.tcl
+	NETLIST_DATABASE=$(SCRIPTS_TOP_DATABASE) NETLIST_FILE=$(SCRIPTS_WORK)/sfe.v \
+		$(SCRIPTS_OPENROAD) scripts/scan_flush/write_netlist.tcl
+	@echo "netlists from $(SCRIPTS_PARTITION_DATABASE) and $(SCRIPTS_TOP_DATABASE)"
+
+# scan flush
+
+SCAN_FLUSH = python3 scripts/scan_flush/flush.py --library $(SCRIPTS_WORK)/scan_cells.v
+
+$(SCRIPTS_WORK)/scan_cells.v: scripts/scan_flush/cells.tcl
+	mkdir -p $(dir $@)
+	SCAN_FLUSH_LIBRARY=$@ FLOW_HOME=$(FLOW_HOME) yosys -q -c scripts/scan_flush/cells.tcl
+
+scan-flush: scripts-netlists $(SCRIPTS_WORK)/scan_cells.v
+	$(SCAN_FLUSH) --netlist $(SCRIPTS_WORK)/sfe_partition.v --top sfe_partition --chains 4 \
+		--work $(SCRIPTS_WORK)/scan_flush/sfe_partition
+	$(SCAN_FLUSH) --netlist $(SCRIPTS_WORK)/sfe.v --top sfe --chains 36 \
+		--block sfe_partition=$(SCRIPTS_WORK)/sfe_partition.v:4 --work $(SCRIPTS_WORK)/scan_flush/sfe
+
+# every chain through the partition netlists themselves, in about five minutes
+scan-flush-flat: scripts-netlists $(SCRIPTS_WORK)/scan_cells.v
+	$(SCAN_FLUSH) --netlist $(SCRIPTS_WORK)/sfe.v --top sfe --chains 36 --flat \
+		--block sfe_partition=$(SCRIPTS_WORK)/sfe_partition.v:4 --work $(SCRIPTS_WORK)/scan_flush/flat
+
+SCAN_FLUSH_BAD := tests/cases/scan_flush_bad
+scan-flush-bad: $(SCRIPTS_WORK)/scan_cells.v
+	$(SCAN_FLUSH) --netlist $(SCAN_FLUSH_BAD)/netlist.v --top scan_flush_bad --chains 4 \
+		--work $(SCRIPTS_WORK)/scan_flush/bad > $(SCRIPTS_WORK)/scan_flush_bad.log 2>&1; test $$? -eq 1
+	$(SCAN_FLUSH) --netlist $(SCAN_FLUSH_BAD)/unparsed.v --top scan_flush_bad --chains 4 \
+		--work $(SCRIPTS_WORK)/scan_flush/unparsed >> $(SCRIPTS_WORK)/scan_flush_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/scan_flush_bad.log || { echo "missing: $$line"; exit 1; }; done \
+		< $(SCAN_FLUSH_BAD)/expected.txt
+	@echo "scan flush failed on the bad netlists as it should"
+
+# flat timing
+# on the netlists and parasitics of a whole sign-off run where both levels have one, else on the placed netlists
+
+SCRIPTS_SIGNOFF_FILES := $(foreach level,$(SCRIPTS_PARTITION_SIGNOFF) $(SCRIPTS_TOP_SIGNOFF),$(level)/layout/final.v $(level)/parasitics/SS.spef $(level)/parasitics/FF.spef)
+ifeq ($(words $(wildcard $(SCRIPTS_SIGNOFF_FILES))),6)
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(SCRIPTS_TOP_SIGNOFF)/layout/final.v FLAT_PARTITION_NETLIST=$(SCRIPTS_PARTITION_SIGNOFF)/layout/final.v \
+	FLAT_TOP_PARASITICS=$(SCRIPTS_TOP_SIGNOFF)/parasitics FLAT_PARTITION_PARASITICS=$(SCRIPTS_PARTITION_SIGNOFF)/parasitics
+FLAT_NETLISTS =
+else
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(SCRIPTS_WORK)/sfe.v FLAT_PARTITION_NETLIST=$(SCRIPTS_WORK)/sfe_partition.v \
+	FLAT_TOP_PARASITICS= FLAT_PARTITION_PARASITICS=
+FLAT_NETLISTS = scripts-netlists
+endif
+
+flat-timing: $(FLAT_NETLISTS)
+	$(FLAT_INPUTS) FLAT_WORK=$(SCRIPTS_WORK)/flat_timing FLOW_HOME=$(FLOW_HOME) tclsh scripts/flat_timing.tcl
+
+# both levels get a SPEF that annotates only the clock port
+FLAT_TIMING_BAD := tests/cases/flat_timing_bad
+flat-timing-bad: scripts-netlists
+	mkdir -p $(SCRIPTS_WORK)/flat_timing_bad/parasitics
+	cp $(FLAT_TIMING_BAD)/clock_only.spef $(SCRIPTS_WORK)/flat_timing_bad/parasitics/SS.spef
+	cp $(FLAT_TIMING_BAD)/clock_only.spef $(SCRIPTS_WORK)/flat_timing_bad/parasitics/FF.spef
+	FLAT_TOP_NETLIST=$(SCRIPTS_WORK)/sfe.v FLAT_PARTITION_NETLIST=$(SCRIPTS_WORK)/sfe_partition.v \
+		FLAT_TOP_PARASITICS=$(SCRIPTS_WORK)/flat_timing_bad/parasitics FLAT_PARTITION_PARASITICS=$(SCRIPTS_WORK)/flat_timing_bad/parasitics \
+		FLAT_WORK=$(SCRIPTS_WORK)/flat_timing_bad FLOW_HOME=$(FLOW_HOME) \
+		tclsh scripts/flat_timing.tcl > $(SCRIPTS_WORK)/flat_timing_bad.log 2>&1; test $$? -eq 1
+	grep -q "drivers lack parasitics" $(SCRIPTS_WORK)/flat_timing_bad.log
+	grep -q "FLAT TIMING FAIL" $(SCRIPTS_WORK)/flat_timing_bad.log
+	@echo "flat timing failed on the unannotated netlists as it should"
+
+# ir tile map
+
+IR_MAP = python3 scripts/ir_tile_map.py
+
+ir-map:
+	$(IR_MAP) --partition-ir $(SCRIPTS_PARTITION_SIGNOFF)/ir --partition-def $(SCRIPTS_PARTITION_SIGNOFF)/layout/final.def \
+		--top-ir $(SCRIPTS_TOP_SIGNOFF)/ir --top-def $(SCRIPTS_TOP_SIGNOFF)/layout/final.def --output $(SCRIPTS_WORK)/ir_map
+
+# a trial of the map on voltages solved on the placed databases at a guessed activity, with the
+# partitions drawing no power at the top, so its figures are no sign-off result
+ir-map-placed:
+	@test -n "$(SCRIPTS_PARTITION_DATABASE)" -a -n "$(SCRIPTS_TOP_DATABASE)" || { echo "FAIL: a flow has no placed database"; exit 1; }
+	IR_DATABASE=$(SCRIPTS_PARTITION_DATABASE) IR_OUTPUT=$(SCRIPTS_WORK)/ir_placed/sfe_partition/ir FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads 3 tests/cases/ir_tile_map/placed_voltages.tcl > $(SCRIPTS_WORK)/ir_placed_partition.log 2>&1
+	IR_DATABASE=$(SCRIPTS_TOP_DATABASE) IR_OUTPUT=$(SCRIPTS_WORK)/ir_placed/sfe/ir FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads 3 tests/cases/ir_tile_map/placed_voltages.tcl > $(SCRIPTS_WORK)/ir_placed_top.log 2>&1
+	$(IR_MAP) --partition-ir $(SCRIPTS_WORK)/ir_placed/sfe_partition/ir --partition-def $(SCRIPTS_WORK)/ir_placed/sfe_partition/layout.def \
+		--top-ir $(SCRIPTS_WORK)/ir_placed/sfe/ir --top-def $(SCRIPTS_WORK)/ir_placed/sfe/layout.def --output $(SCRIPTS_WORK)/ir_placed/map
+
+IR_MAP_BAD := tests/cases/ir_tile_map_bad
+ir-map-bad:
+	mkdir -p $(SCRIPTS_WORK)
+	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/partition --partition-def $(IR_MAP_BAD)/partition/layout.def \
+		--top-ir $(IR_MAP_BAD)/top --top-def $(IR_MAP_BAD)/top/layout.def --output $(SCRIPTS_WORK)/ir_map_bad \
+		> $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
+	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/unparsed --partition-def $(IR_MAP_BAD)/partition/layout.def \
+		--top-ir $(IR_MAP_BAD)/top --top-def $(IR_MAP_BAD)/top/layout.def --output $(SCRIPTS_WORK)/ir_map_unparsed \
+		>> $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/ir_map_bad.log || { echo "missing: $$line"; exit 1; }; done \
+		< $(IR_MAP_BAD)/expected.txt
+	@echo "ir tile map failed on the bad voltages as it should"
+
+# slvt share
+
+slvt:
+	@test -n "$(SCRIPTS_PARTITION_DATABASE)" -a -n "$(SCRIPTS_TOP_DATABASE)" || { echo "FAIL: a flow has no placed database"; exit 1; }
+	SLVT_LEVELS="sfe_partition $(SCRIPTS_PARTITION_DATABASE) sfe $(SCRIPTS_TOP_DATABASE)" \
+		$(SCRIPTS_OPENROAD) scripts/slvt_share.tcl
+
+SLVT_BAD := tests/cases/slvt_share_bad
+slvt-bad:
+	mkdir -p $(SCRIPTS_WORK)
+	SLVT_LEVELS="fast $(SLVT_BAD)/fast.v unknown $(SLVT_BAD)/unknown.v unparsed $(SLVT_BAD)/unparsed.v missing $(SLVT_BAD)/missing.v" \
+		$(SCRIPTS_OPENROAD) scripts/slvt_share.tcl > $(SCRIPTS_WORK)/slvt_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/slvt_bad.log || { echo "missing: $$line"; exit 1; }; done \
+		< $(SLVT_BAD)/expected.txt
+	@echo "slvt share failed on the bad netlists as it should"
