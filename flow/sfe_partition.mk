@@ -4,7 +4,8 @@ PARTITION_WORK := build/sfe_partition
 PARTITION_CONFIG := flow/sfe_partition/config.mk
 PARTITION_FLOW := $(PARTITION_WORK)/flow
 PARTITION_RESULTS := $(PARTITION_FLOW)/results/asap7/sfe_partition/base
-PARTITION_RTL ?= $(sort $(wildcard rtl/*.sv))
+# the partition rebuilds only for its own sources, as designs/sfe_partition.json lists them
+PARTITION_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfe_partition.json'))['files']))")
 PARTITION_NUM_CORES ?= 4
 
 # the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
@@ -82,9 +83,10 @@ partition-abstract: $(if $(filter 4_cts,$(PARTITION_ABSTRACT_SOURCE)),partition-
 	done
 
 PARTITION_REPORT_STAGE ?= 3_place
+PARTITION_REPORT_MODE ?= func
 partition-report:
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/report.tcl REPORT_STAGE=$(PARTITION_REPORT_STAGE) \
-		RUN_LOG_NAME_STEM=$(PARTITION_REPORT_STAGE)_report
+		REPORT_MODE=$(PARTITION_REPORT_MODE) RUN_LOG_NAME_STEM=$(PARTITION_REPORT_STAGE)_$(PARTITION_REPORT_MODE)_report
 
 partition-check: partition-place
 	CHECK_DATABASE=$(PARTITION_RESULTS)/3_place.odb CHECK_CONFIG=$(PARTITION_CONFIG) \

@@ -37,3 +37,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# every partition port is registered on both sides: the top's flip-flop and its wire take 40% of the
+# period outside, and the partition keeps 60% for the wire between its pin and its port register
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"

@@ -35,13 +35,128 @@ proc scan_swap_clock_flops {enable_port clock} {
     foreach pin {CLK D QN} {
       lappend nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavor] $name]
     foreach {pin net} $nets {
       [$scan findITerm $pin] connect $net
     }
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     [$scan findITerm SE] connect $enable
     incr count
   }
   puts "scan: $count flip-flops on $clock swapped for scan flip-flops"
+}
+
+# x extent in um of the pins of a placed block whose names match a pattern
+proc pin_span {inst pattern} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+  }
+  if {![llength $xs]} {
+    error "[$inst getName] has no pin matching $pattern"
+  }
+  set xs [lsort -integer $xs]
+  list [ord::dbu_to_microns [lindex $xs 0]] [ord::dbu_to_microns [lindex $xs end]]
+}
+
+# standard cells not yet in a group whose names match a pattern, together with the logic that
+# drives them alone. names are matched with their escapes removed, and brackets are literal.
+proc spine_cells {patterns} {
+  set block [ord::get_db_block]
+  set patterns [lmap pattern $patterns {string map {[ \\[ ] \\]} $pattern}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict set members $inst 1
+        break
+      }
+    }
+  }
+  if {![dict size $members]} {
+    error "no cells match $patterns"
+  }
+
+  # the legalizer moves every other cell out of an exclusive region, so each gate whose loads all
+  # lie in the region goes in with them, back through the cone until a register or a shared gate
+  set pending [dict keys $members]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [dict exists $members $source] || [$source getGroup] ne "NULL"
+            || [$master isSequential] || [$master isBlock]} {
+          continue
+        }
+        set alone 1
+        foreach output [$source getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+              set alone 0
+            }
+          }
+        }
+        if {$alone} {
+          dict set members $source 1
+          lappend pending $source
+        }
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# an exclusive placement region of boxes in um, snapped inward to rows and sites, holding the cells
+proc fence {name insts boxes} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set room 0.0
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set x0 [expr {(($x0 + $site_width - 1) / $site_width) * $site_width}]
+    set x1 [expr {($x1 / $site_width) * $site_width}]
+    set y0 [expr {(($y0 + $row_height - 1) / $row_height) * $row_height}]
+    set y1 [expr {($y1 / $row_height) * $row_height}]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set room [expr {$room + [ord::dbu_to_microns [expr {$x1 - $x0}]] * [ord::dbu_to_microns [expr {$y1 - $y0}]]}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set area [cell_area $insts]
+  puts [format "fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name [llength $insts] $area $room [expr {100 * $area / $room}]]
 }

@@ -10,6 +10,5 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 # scan shift paths between neighbouring flops need a hold buffer each, past the stock limit of 20%
 repair_timing_helper -max_buffer_percent 40
-report_clock_skew
 detailed_placement
 check_placement -verbose

@@ -3,19 +3,24 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $project flow lib measure.tcl]
 
 set stage $::env(REPORT_STAGE)
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
 load_design $stage.odb $stage.sdc
-set output [file join $::env(REPORTS_DIR) partition $stage]
+set output [file join $::env(REPORTS_DIR) partition $stage $mode]
 file mkdir $output
 
-# functional mode with scan held off, as sign-off reads it
+# the mode's own constraints, with scan held as sign-off holds it
 unset -nocomplain ::env(SDC_SCAN_FREE)
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
-source $project/constraints/sfe_partition_func.sdc
+source $project/constraints/sfe_partition_$mode.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
 }
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 report_design_area
 report_cell_counts
