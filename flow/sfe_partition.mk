@@ -81,6 +81,11 @@ partition-abstract: $(if $(filter 4_cts,$(PARTITION_ABSTRACT_SOURCE)),partition-
 		$(PARTITION_ORFS) run CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) RUN_LOG_NAME_STEM=abstract_$$corner \
 			RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/abstract.tcl || exit 1; \
 	done
+	mkdir -p $(PARTITION_WORK)/views
+	cp $(PARTITION_RESULTS)/sfe_partition.lef $(PARTITION_WORK)/views/sfe_partition.lef
+	cp $(PARTITION_RESULTS)/sfe_partition_slow.lib $(PARTITION_WORK)/views/sfe_partition_slow.lib
+	cp $(PARTITION_RESULTS)/sfe_partition_typ.lib $(PARTITION_WORK)/views/sfe_partition_typical.lib
+	cp $(PARTITION_RESULTS)/sfe_partition_fast.lib $(PARTITION_WORK)/views/sfe_partition_fast.lib
 
 PARTITION_REPORT_STAGE ?= 3_place
 PARTITION_REPORT_MODE ?= func
