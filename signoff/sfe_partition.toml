@@ -47,3 +47,8 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-only mux, since its clock gates open on scan_en and its SRAM inputs take the BIST path, so test_mode only keeps the partition's scan interface the same as the top's"
