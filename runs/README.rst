@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of a level's flow or of sign-off. Setup figures are at SS and hold figures at FF. Placement and clock-tree figures come from the flow's own timing with estimated parasitics, and routed figures from the flow's extraction or from ``signoff``, as marked. The records below explain the runs that decided something.
+
+Run table
+---------
+
+===  =========  =========================  ========  ========  ==================  ========  =========  ============================
+Run  Level      Stage reached              WNS (ps)  TNS (ps)  Hold (ps)           Overflow  DRC        Area
+===  =========  =========================  ========  ========  ==================  ========  =========  ============================
+P1   partition  placement                  +102.4    0         -10, ideal clock    n/a       n/a        203.7 x 104.8 um, 54.1% used
+P2   partition  clock tree, first try      stopped   n/a       n/a                 n/a       n/a        RSZ-0060 in hold repair
+P3   partition  clock tree                 +33.8     0         -0.6                n/a       n/a        33,658 cells
+P4   partition  detailed route             -8.7      -8.7      -7.0                0         0          34,050 cells
+P5   partition  sign-off of P4             -8.7      -8.7      -4.9                n/a       n/a        see record P5
+T1   top        placement, early abstract  -259.4    -8,840    +13.7, ideal clock  n/a       n/a        834.2 x 264.6 um
+T2   top        placement, early abstract  -76.5     -411.8    +0.1, ideal clock   n/a       n/a        24,264 cells of its own
+===  =========  =========================  ========  ========  ==================  ========  =========  ============================
+
+Records
+-------
+
+P1, partition placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the full RTL with four lanes gave 23,934 cells (6,643 flip-flops, 86 clock gates) and five SRAMs. Placement held 25,421 cells and 2,632 taps. The core was set from this cell area to 203.7 x 104.8 um, 54.1% utilization, instead of the planned 193 x 104 um. Setup at SS met with 102 ps of slack, with scan flip-flops, clock gates, uncertainty and derates in. SLVT was 8.6% of the cells.
+
+Three lanes were tried at synthesis of the ring engine alone. They gave 18,226 generic cells against 17,533 with four lanes, because a real 3 x 4 crossbar costs more than the lane it saves, so ``LANES`` stays at 4. The partition is therefore above its planned 22,000 placed cells and below the ceiling of 44,000.
+
+P2 and P3, partition clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first tree stopped in hold repair::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 5898 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Most hold endpoints were scan inputs between neighbouring flip-flops and the SRAM data inputs. The repair limit was raised to 40% of the instances and the SRAM clock pins were hung on the register tree, and the second tree met setup with 33.8 ps and added 6,943 hold buffers. Insertion delay at SS was 241 to 371 ps, with the gated branches up to 130 ps early.
+
+P4 and P5, partition route and its first sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing had no overflow, and over the bitmap SRAM and bank 1 the crossbar used 381 of the 1,120 M6 tracks that the straps leave free. Detailed routing reached 0 violations in 80 minutes at four threads::
+
+    [INFO DRT-0199]   Number of violations = 12968.
+    [INFO DRT-0199]   Number of violations = 1903.
+    [INFO DRT-0199]   Number of violations = 1453.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The whole sign-off of this database failed on a few items::
+
+    fail setup/func/SS: -0.008699 ns (at least 0), ring_engine.pointers.full[17]$_SDFFE_PP0P_/QN to ring_engine.replicate.lane_payload[79]$_DFF_P_/D; 1 of 14202 endpoints miss
+    fail hold/func/FF: -0.004889 ns (at least 0), scan_in[3] to event_queue.slot_entry[0].value[156]$_DFF_P_/SI; 4 of 14202 endpoints miss
+    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[2]
+
+The setup and hold misses and the missing port buffer are left to a scripted ECO on the routed database. ``test_mode`` is read by nothing in the partition and is listed with its reason.
+
+T1 and T2, top placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was placed from an early abstract of the partition. T1 missed setup by 259 ps on two kinds of path. ``m_axisK_tready`` reached the output buffer's pointers and clock gates, which were placed 600 um from the pins, and synthesis had merged the east reset synchronizer with the west one, so the west copy gated every ``m_axisK_tvalid``. The egress buffer now pops on the registered space of a two-entry skid stage at the port, and the east synchronizer takes the west release as its input. T2 missed by 76.5 ps, on ``m_axis0_tready`` to the skid stage of port 0, which the placer still put 300 um west of its pins, and on a BIST run copy merged the same way, now kept apart. The next run places the egress stages by region at the east end of the spine.
+
+The top's own logic is 21,074 cells after synthesis (9,374 registers, 65 clock gates) and 24,264 after placement, against the planned 16,000 and the ceiling of 32,000. The registers are mostly the mergers (4,370) and the egress stages and buffers (3,590), each as deep as its loop.
