@@ -67,7 +67,7 @@ bitmap write, all          command, data (tlast)   the data beat is written to b
 counter read               command (tlast)         one reply with the consumer's drop count, on its egress port
 =========================  ======================  =========================================================
 
-A packet whose opcode is not 1, 2 or 3, or whose length differs from the table, is consumed and dropped without effect. A command beat that arrives while a packet is still open (no ``tlast`` seen yet) ends the open packet, which is dropped, and starts a new one.
+A packet whose opcode is not 1, 2 or 3, or whose length differs from the table, is consumed and dropped without effect. A command beat that arrives while a packet is still open (no ``tlast`` seen yet) ends the open packet, which is dropped, and starts a new one. An event that arrives while a packet is open also ends it, and the packet is dropped while the event is taken.
 
 Bitmap word ``w`` of a partition holds instruments ``4w`` to ``4w+3``. Instrument ``i``'s 32-bit bitmap is ``word[32*(i mod 4) +: 32]``, and bit ``j`` of it subscribes consumer ``32p + j`` of that partition.
 
@@ -129,7 +129,7 @@ BYPASS             ``1111``     1      bypass
 other              any          1      bypass
 =================  ===========  =====  ======================================================================
 
-BIST starts when ``run`` is set, and the core stays in BIST until ``run`` is cleared. While it runs the core datapath of the top and of every partition is held in reset. Each partition runs March C- on its five SRAMs in parallel and raises its done bit after its last compare has retired, with fail set if any compare missed. The status word crosses to ``tck`` as one word when every partition is done, and reads as zero before then. Clearing ``run`` ends BIST with a bitmap clear, as after a core reset.
+BIST starts when ``run`` is set, and the core stays in BIST until ``run`` is cleared. The ingress and egress ports close within four cycles of the synchronized ``run`` level, and events in flight then are lost, as in a core reset. After BIST the ingress may take beats during the bitmap clear, and they wait in the top. While it runs the core datapath of the top and of every partition is held in reset. Each partition runs March C- on its five SRAMs in parallel and raises its done bit after its last compare has retired, with fail set if any compare missed. The status word crosses to ``tck`` as one word when every partition is done, and reads as zero before then. Clearing ``run`` ends BIST with a bitmap clear, as after a core reset.
 
 Partition ports
 ---------------

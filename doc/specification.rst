@@ -57,7 +57,7 @@ reset                            synchronizer, stretcher and distribution to the
 Ingress and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress registers every input at the pin and drives ``s_axis_tready`` from a flip-flop, gated by the synchronized reset itself to avoid taking a beat in the first cycle of a reset. An event is a single beat with ``tuser[10]`` clear and becomes one bus item. A configuration packet has ``tuser[10]`` set on every beat, and its first beat, the command beat, is marked by ``tuser[0]``. A bitmap write becomes one bus item carrying its data beat, and a counter read becomes one bus item carrying the consumer. A packet whose opcode or length does not match is consumed and dropped.
+The ingress registers every input at the pin and drives ``s_axis_tready`` from a flip-flop, gated by the synchronized reset itself to avoid taking a beat in the first cycle of a reset. An event is a single beat with ``tuser[10]`` clear and becomes one bus item. A configuration packet has ``tuser[10]`` set on every beat, and its first beat, the command beat, is marked by ``tuser[0]``. A bitmap write becomes one bus item carrying its data beat, and a counter read becomes one bus item carrying the consumer. A packet whose opcode or length does not match is consumed and dropped. An event that arrives while a configuration packet is open ends that packet, which is dropped, and the event itself is taken.
 
 The command mark lets the ingress recognise a packet start without having seen the end of the previous packet. After a reset it discards configuration beats without the mark, which can only be the rest of a packet cut by the reset, and accepts events and command beats at once. A bitmap write sent as the first packet after power-up is therefore kept, and a data beat left over from a cut packet can never be decoded as a counter read.
 
@@ -101,7 +101,7 @@ Each item passes through the event queue, in bus order. A bitmap write enters it
 Replication
 ~~~~~~~~~~~
 
-The partition has LANES replication lanes, four as planned. The window holds the current and the next event, each with a 32-bit pending bitmap. In one cycle the pick-and-clear loop takes up to LANES copies, each into a different bank, first from the current event and then from the next event for banks still free. A consumer's copy of the next event waits until its copy of the current event has been written or dropped, so each ring holds events in arrival order. A pending consumer whose ring is full is dropped in the same cycle without taking a lane, and its drop counter counts it. Any fixed order among the consumers of one event that want one bank is allowed, because the window does not advance until every pending bit of its current event has cleared.
+The partition has LANES replication lanes, four as planned. The window holds the current and the next event, each with a 32-bit pending bitmap. In one cycle the pick-and-clear loop takes up to LANES copies, each into a different bank, first from the current event and then from the next event for banks still free. A consumer's copy of the next event waits until its copy of the current event has been written or dropped, so each ring holds events in arrival order. A pending consumer whose ring is full is dropped in the same cycle without taking a lane, and its drop counter counts it. Among the consumers of one event that want one bank, the lowest consumer number wins. A fixed order is enough, because the window does not advance until every pending bit of its current event has cleared.
 
 The loop's state is the pending bits, the ring tails, the full flags and the bank of each ring's next slot, and it is updated each cycle. Nothing else lies inside the loop, and in particular it has no input from the drain. Events with an empty bitmap and bitmap writes leave the queue without taking a window slot.
 
@@ -117,16 +117,16 @@ Drain and bank reservation
 
 The banks are single-port, and when a read and a write want one bank in one cycle the write takes priority. The pick decides which banks its copies will write, and that bank set is registered. In the next cycle the drain arbiter chooses round-robin among the non-empty rings whose head bank is not in that set, and its read reaches the bank on the same edge as those writes, one register stage after the choice. Each read word is registered in its channel and then enters the output queue.
 
-The drain issues a read only while the output queue has room for it and for the reads already in flight, which lets the output queue cover the read pipeline. It sends at most one copy or reply per cycle to the drain port registers, and only while it holds a merger credit.
+The drain issues a read only while the output queue has room for it and for the reads already in flight, which lets the output queue cover the read pipeline. The queue has five entries, for the five cycles from a read's choice to its send. It sends at most one copy or reply per cycle to the drain port registers, and only while it holds a merger credit. A ``drain_ready`` pulse counts in the cycle it arrives, which keeps the merger loop at four cycles.
 
 Counter reads and replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition keeps one reply-pending bit per consumer, outside the event queue. A counter read leaves the queue only when both window slots are empty, so every drop of an event accepted ahead of it has been counted. It then sets its consumer's reply-pending bit and returns its credit. A read of a consumer whose bit is already set shares the pending reply. When the output queue has room, the drain reads the counter of a pending consumer, places the reply between copies and clears the bit.
+The partition keeps one reply-pending bit per consumer, outside the event queue. A counter read leaves the queue only when both window slots are empty, so every drop of an event accepted ahead of it has been counted. It then sets its consumer's reply-pending bit and returns its credit. A read of a consumer whose bit is already set shares the pending reply. When the output queue has room, the drain reads the counter of a pending consumer, places the reply between copies and clears the bit. Replies are chosen at most every other cycle, so the arbiter's choice depends on registers only. A read that leaves the queue in the cycle its consumer's pending reply is chosen gets a reply of its own.
 
 Because a read never waits in the event queue for egress, a stalled egress port holds no bus credits. It costs only its own consumers' copies, which are dropped once their rings are full, and the other ports and the ingress keep running.
 
-The 32 drop counters are 32 bits wide and wrap. They are cleared by a core reset and on leaving BIST.
+The 32 drop counters are 32 bits wide and wrap. Each keeps its low 7 bits and a pending carry, and one shared incrementer adds the carries into the high bits, which halves the counters' logic and keeps every reply exact. They are cleared by a core reset and on leaving BIST.
 
 Bitmap clear and BIST
 ~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +258,7 @@ partition outputs                        376 ps (40%)      537 ps             a 
 ``trst_n``                               10 ns bound                          asserts the TAP's clear, released while ``tms`` is high
 =======================================  ================  =================  ================================================================
 
-The SRAM figures come from the kit's typical-only abstract view, and the margins that rest on them are estimates. The SRAM's output is the tightest start point, and each SRAM output is registered at once, in its channel for the banks and at the event queue entry for the bitmap SRAM. Inputs to an SRAM come straight from registers beside it, which cannot meet its 50 ps hold with a wire alone. The channels leave room for about five hold buffers per input.
+The SRAM figures come from the kit's typical-only abstract view, and the margins that rest on them are estimates. The SRAM's output is the tightest start point, and each SRAM output is registered at once, in its channel for the banks and at the event queue entry for the bitmap SRAM. Inputs to an SRAM come from registers beside it through one BIST mux, which cannot meet its 50 ps hold with a wire alone, and the bitmap SRAM's address and enables are decoded from the input registers at the south edge. The channels leave room for about five hold buffers per input.
 
 Every partition port is registered inside the partition, and the top drives and receives it from registers in the spine. Each side of a partition port is therefore one register and a wire. The outside share is 40%, as at the adjacent ingress, which leaves the partition room for port registers placed some way from their pins.
 
