@@ -115,7 +115,7 @@ The reset behaviour is given in *Interface*, section *Resets*, and in the specif
 #. Each partition then writes zero to its 256 bitmap words and returns its bus credits, at least 290 cycles after the release. Events and configuration packets may be sent as soon as ``s_axis_tready`` rises, and they wait in the top until the credits arrive.
 #. Load the subscription bitmaps with configuration packets. No consumer receives copies until its bitmap bits are set.
 
-The time from the release of ``rst_n`` to the first copy that an event sent at once can deliver is to come from ``+test=reset``.
+An event sent as soon as the ingress takes beats after the release of ``rst_n`` delivers its first copy 322 cycles after the release (``+test=reset``, figure ``reset_first_copy_cycles``).
 
 Loop depths and stage counts
 ----------------------------

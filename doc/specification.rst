@@ -305,7 +305,7 @@ Reset          Minimum length              Extent
 Core reset
 ~~~~~~~~~~
 
-The assertion of ``rst_n`` clears the reset synchronizer directly. A pulse of the minimum length is always seen, and the pin's length does not set the length of the core's reset. The top holds the core in reset for 32 cycles after the synchronized release, whatever the pin's length. Throughout, and in the first cycle of the reset, ``s_axis_tready`` and every ``m_axisK_tvalid`` are low, so no port accepts or offers a transfer while the logic behind it is in reset.
+The assertion of ``rst_n`` clears the reset synchronizer directly. A pulse of the minimum length is always seen, and the pin's length does not set the length of the core's reset. A pulse shorter than 2 cycles is outside the specification, and what the ports do during it is not defined. The top holds the core in reset for 32 cycles after the synchronized release, whatever the pin's length. Throughout, and in the first cycle of the reset, ``s_axis_tready`` and every ``m_axisK_tvalid`` are low, so no port accepts or offers a transfer while the logic behind it is in reset.
 
 The partitions receive their reset through registers along the spine, and each enters and leaves reset some cycles after the top. Every loop that crosses the partition boundary (bus credits, the merger handshake and the egress credits) must lie wholly in reset for at least its round trip, so that no credit pulse from before the reset reaches a counter after it has been cleared. The 32 cycles must therefore cover the distribution delay plus the longest of those round trips. The distribution delay and the round trips are given in the integration notes, section *Loop depths and stage counts*.
 

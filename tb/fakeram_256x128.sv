@@ -39,14 +39,14 @@ module fakeram_256x128 (
   function automatic logic [BITS-1:0] faulted(input logic [BITS-1:0] word);
     logic [BITS-1:0] result;
     result = word;
-    if (sfe_tb_pkg::fault_path == path) begin
-      if (generation != sfe_tb_pkg::fault_generation) begin
-        generation = sfe_tb_pkg::fault_generation;
-        reads = 0;
-      end
-      reads++;
-      if (reads >= sfe_tb_pkg::fault_first_read && reads <= sfe_tb_pkg::fault_last_read) begin
-        result[sfe_tb_pkg::fault_bit] = !word[sfe_tb_pkg::fault_bit];
+    if (generation != sfe_tb_pkg::fault_generation) begin
+      generation = sfe_tb_pkg::fault_generation;
+      reads = 0;
+    end
+    reads++;
+    foreach (sfe_tb_pkg::faults[i]) begin
+      if (sfe_tb_pkg::faults[i].path == path && reads >= sfe_tb_pkg::faults[i].first_read && reads <= sfe_tb_pkg::faults[i].last_read) begin
+        result[sfe_tb_pkg::faults[i].bit_index] = !word[sfe_tb_pkg::faults[i].bit_index];
         sfe_tb_pkg::fault_hits++;
       end
     end

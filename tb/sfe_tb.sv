@@ -275,6 +275,11 @@ module sfe_tb;
   longint accept_cycles [$];
   bit quiet_expected = 0;
   longint reset_quiet_until = -1;
+  longint copies_from = 0;
+  longint replies_from = 0;
+  longint reset_low_cycle = 0;
+  longint first_copy_cycles = -1;
+  bit copy_after_reset = 0;
   bit ready_seen = 0;
   logic [3:0] held_valid = '0;
   logic [127:0] held_data [4];
@@ -284,8 +289,18 @@ module sfe_tb;
     bit quiet;
     cycle++;
     if (monitor_on && !finished) begin
+      // the synchronizer takes two cycles and the core then stays in reset
+      // for 32. no credit returns before 290 cycles after the release, and a
+      // copy then needs a bitmap write, an event issued after it, seven steps
+      // to its bank and six edges from the bank read to the port. a reply
+      // needs its read issued and five edges through the partition ports,
+      // the merger and the output buffer.
       if (!rst_n) begin
-        reset_quiet_until = cycle + 32;
+        reset_quiet_until = cycle + 2 + 32;
+        copies_from = cycle + 290 + 1 + 7 + 6;
+        replies_from = cycle + 290 + 5;
+        reset_low_cycle = cycle;
+        copy_after_reset = 0;
         ready_seen = 0;
       end
       quiet = !rst_n || cycle <= reset_quiet_until || quiet_expected;
@@ -317,6 +332,14 @@ module sfe_tb;
           fail($sformatf("m_axis%0d changed or dropped a beat that was not taken", k));
         end
         if (egress_valid[k] && egress_ready[k] && !quiet) begin
+          if (egress_user[k][8] ? cycle < replies_from : cycle < copies_from) begin
+            fail($sformatf("m_axis%0d sent a %0s %0d cycles after the core reset, before the first bus credit could return",
+                           k, egress_user[k][8] ? "reply" : "copy", cycle - reset_low_cycle));
+          end
+          if (!egress_user[k][8] && !copy_after_reset) begin
+            copy_after_reset = 1;
+            first_copy_cycles = cycle - reset_low_cycle;
+          end
           model.egress(k, egress_data[k], egress_user[k], cycle);
           egress_count[k]++;
           if (!egress_user[k][8]) begin
@@ -396,6 +419,7 @@ module sfe_tb;
   // test access port
 
   longint update_cycle = 0;
+  longint capture_cycle = 0;
 
   // the TAP leaves Test-Logic-Reset on the first falling edge after a
   // test reset, since trst_n is released while tms is high.
@@ -436,6 +460,7 @@ module sfe_tb;
     tap_step(1, 0, unused);
     tap_step(0, 0, unused);
     tap_step(0, 0, unused);
+    capture_cycle = cycle;
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, value[i], captured[i]);
     end
@@ -497,6 +522,27 @@ module sfe_tb;
     end
   endtask
 
+  // march c- takes 2,560 cycles. the run bit reaches the partitions within a
+  // few cycles and the done word reaches the TAP in two tck cycles, about 85
+  // cycles of clk, so done is never captured before 2,560 cycles after the
+  // run bit is updated and always by 2,720. a capture lands 106 to 149
+  // cycles after its scan starts, so the scan starts 150 cycles early.
+  task automatic bist_check_time(longint run_cycle, int after, logic [15:0] expected);
+    logic [15:0] status;
+    select_ir(BIST_STATUS);
+    while (cycle < run_cycle + after - 150) begin
+      @(negedge clk);
+    end
+    bist_status(status);
+    if (capture_cycle - run_cycle < 2560 ? status != 16'h0 : capture_cycle - run_cycle >= 2720 && status != expected) begin
+      fail($sformatf("BIST status %h captured %0d cycles after the run bit was set, expected %h", status,
+                     capture_cycle - run_cycle, capture_cycle - run_cycle < 2560 ? 16'h0 : expected));
+    end
+    if (capture_cycle - run_cycle < after - 150 || capture_cycle - run_cycle > after) begin
+      fail($sformatf("BIST status captured %0d cycles after the run bit was set, outside its window", capture_cycle - run_cycle));
+    end
+  endtask
+
   // enters BIST while traffic may be flowing. beats taken in the first
   // cycles after the run bit changes are allowed while it crosses into clk.
   task automatic enter_bist();
@@ -535,6 +581,18 @@ module sfe_tb;
     end
     if (measured < lowest - 0.01) begin
       fail($sformatf("%s is %0.2f cycles, below %0.0f, so the measurement missed the steady state", name, measured, lowest));
+    end
+  endfunction
+
+  function automatic void check_backlog(int lowest);
+    int accepted;
+    accepted = 1;
+    while (accepted < accept_cycles.size() && accept_cycles[accepted] - accept_cycles[accepted - 1] <= 4) begin
+      accepted++;
+    end
+    $display("FIGURE events_before_stall %0d", accepted);
+    if (accepted < lowest) begin
+      fail($sformatf("the ingress stalled after %0d events with every partition slowed, expected at least %0d", accepted, lowest));
     end
   endfunction
 
@@ -727,6 +785,26 @@ module sfe_tb;
     real steady_from_ns;
     real steady_to_ns;
     real rate;
+    longint idle_latency;
+
+    // the idle latency leaves the drain's wait out of the ring fill figure.
+    // the reset afterwards levels the rings again.
+    note("one copy per partition through an idle engine");
+    send_write(-1, 255, {32'h1, 96'b0});
+    send_event(1023, random_payload());
+    wait_quiet();
+    count_from = egress_copy_count;
+    send_event(1023, random_payload());
+    wait_sent();
+    first_event_cycle = last_accept_cycle;
+    while (egress_copy_count == count_from) begin
+      @(negedge clk);
+    end
+    idle_latency = last_egress_cycle - first_event_cycle;
+    $display("FIGURE idle_latency_cycles %0d", idle_latency);
+    wait_quiet();
+    core_reset();
+    wait_ready_after_reset();
 
     for (int w = 0; w < 256; w++) begin
       send_write(-1, w, '1);
@@ -751,11 +829,15 @@ module sfe_tb;
     $display("FIGURE ring_fill_cycles %0d", first_egress_cycle - first_event_cycle);
     $display("FIGURE power_from_ns %0.3f", first_event_ns + 16.0 * period_ns);
     $display("FIGURE power_to_ns %0.3f", first_egress_ns - 8.0 * period_ns);
-    if (first_egress_cycle - first_event_cycle > 255 + 64) begin
-      fail($sformatf("egress began %0d cycles after the first event, beyond the drain's wait bound of 255 cycles and the pipeline",
-                     first_egress_cycle - first_event_cycle));
+    // every bank is written in each cycle of the fill, so the drain waits
+    // from the first completed write until the rings are full, which is at
+    // most 255 cycles and, at four copies a cycle, at least 240
+    $display("FIGURE drain_wait_cycles %0d", first_egress_cycle - first_event_cycle - idle_latency);
+    if (first_egress_cycle - first_event_cycle > idle_latency + 255) begin
+      fail($sformatf("egress began %0d cycles after the first event, beyond the idle latency of %0d and the drain's wait bound of 255 cycles",
+                     first_egress_cycle - first_event_cycle, idle_latency));
     end
-    if (first_egress_cycle - first_event_cycle < 200) begin
+    if (first_egress_cycle - first_event_cycle < idle_latency + 240) begin
       fail($sformatf("egress began %0d cycles after the first event, so the rings did not fill at four copies a cycle",
                      first_egress_cycle - first_event_cycle));
     end
@@ -853,6 +935,33 @@ module sfe_tb;
     check_rate("one_bank_pair_cycles_draining", 2.0 * cycles_per_event(19, 27), 32.0, 33.0);
     wait_quiet();
     read_all_counters();
+
+    // a pair of one-bank events holds the window for 33 cycles, and the first
+    // pair reaches it about 10 cycles after its acceptance, so no window slot
+    // frees while the ingress fills. each partition then holds its two window
+    // events and one event for each of its 12 bus credits, and the 3 entries
+    // of the ingress buffer hold the rest, which is at least 17 events.
+    note("one-bank events in every partition, drain idle, until the ingress stalls");
+    core_reset();
+    wait_ready_after_reset();
+    send_write(-1, 2, stagger);
+    send_event(8, random_payload());
+    send_event(9, random_payload());
+    send_event(10, random_payload());
+    wait_quiet();
+    send_write(-1, 1, {96'b0, 32'hFFFFFFFF});
+    wait_sent();
+    set_ready(STALL);
+    accept_cycles.delete();
+    record_accepts = 1;
+    for (int i = 0; i < 24; i++) begin
+      send_event(4, random_payload());
+    end
+    wait_sent();
+    record_accepts = 0;
+    check_backlog(12 + 2 + 3);
+    wait_quiet();
+    read_all_counters();
   endtask
 
   task automatic test_drops();
@@ -894,9 +1003,13 @@ module sfe_tb;
     send_read(consumer);
     wait_quiet();
 
+    // the bitmap words that a counter read's index would select are set, so
+    // a slice leaking into its queue entry would show as spurious copies
     note("full rings on one stalled port while the others flow");
-    send_write(0, 5, '1);
-    send_write(1, 5, '1);
+    for (int w = 0; w < 8; w++) begin
+      send_write(0, w, '1);
+      send_write(1, w, '1);
+    end
     send_write(6, 5, sparse_word());
     wait_sent();
     ready_mode[0] = STALL;
@@ -908,6 +1021,17 @@ module sfe_tb;
     end
     wait_sent();
     repeat (100) @(negedge clk);
+    wait_quiet();
+    read_all_counters();
+
+    note("rewrites of bitmap words whose own slice is set");
+    for (int w = 0; w < 8; w++) begin
+      send_write(w % 2, w, sparse_word());
+      send_event(4 * w + w % 4, random_payload());
+    end
+    for (int i = 0; i < 32; i++) begin
+      send_event(i, random_payload());
+    end
     wait_quiet();
     read_all_counters();
 
@@ -1030,11 +1154,43 @@ module sfe_tb;
     read_all_counters();
   endtask
 
+  // march c- reads each word five times, so read 1280 is the last one
+  string memory_names [5] = '{"bitmap_sram", "bank0_sram", "bank1_sram", "bank2_sram", "bank3_sram"};
+  int fault_reads [8] = '{1, 1280, 300, 640, 769, 1100, 1280, 1025};
+
+  function automatic void clear_faults();
+    sfe_tb_pkg::faults.delete();
+    sfe_tb_pkg::fault_generation++;
+    sfe_tb_pkg::fault_hits = 0;
+  endfunction
+
+  function automatic void add_fault(int partition, string memory, int bit_index, int read);
+    string chosen;
+    chosen = "";
+    foreach (sfe_tb_pkg::memory_paths[i]) begin
+      // a netlist names the macro inside the partition with an escaped, flattened name
+      if (contains(sfe_tb_pkg::memory_paths[i], $sformatf("partition%0d.", partition)) && contains(sfe_tb_pkg::memory_paths[i], memory)) begin
+        chosen = sfe_tb_pkg::memory_paths[i];
+      end
+    end
+    if (chosen == "") begin
+      fail($sformatf("no SRAM %s in partition%0d", memory, partition));
+      return;
+    end
+    $display("fault in %s, bit %0d of read %0d", chosen, bit_index, read);
+    sfe_tb_pkg::faults.push_back('{chosen, bit_index, read, read});
+  endfunction
+
+  function automatic void check_fault_hits();
+    if (sfe_tb_pkg::fault_hits != sfe_tb_pkg::faults.size()) begin
+      fail($sformatf("the faults were read %0d times, expected %0d", sfe_tb_pkg::fault_hits, sfe_tb_pkg::faults.size()));
+    end
+  endfunction
+
   task automatic test_bist();
     logic [3:0] captured_ir;
     logic [31:0] captured;
     logic [15:0] status;
-    string chosen;
 
     check_memories();
 
@@ -1064,6 +1220,7 @@ module sfe_tb;
     start_traffic(1500);
     repeat (700) @(negedge clk);
     enter_bist();
+    bist_check_time(update_cycle, 2770, 16'hFF00);
     bist_wait_done(status);
     if (status != 16'hFF00) begin
       fail($sformatf("BIST status %h, expected FF00", status));
@@ -1090,30 +1247,35 @@ module sfe_tb;
     wait_quiet();
     read_all_counters();
 
-    // a fault in the very last read of March C-, whose last element reads
-    // each of the 256 words for the fifth time
-    chosen = "";
-    foreach (sfe_tb_pkg::memory_paths[i]) begin
-      if (contains(sfe_tb_pkg::memory_paths[i], "partition5") && (chosen == "" || sfe_tb_pkg::memory_paths[i] < chosen)) begin
-        chosen = sfe_tb_pkg::memory_paths[i];
-      end
-    end
-    $display("fault in %s", chosen);
-    sfe_tb_pkg::fault_path = chosen;
-    sfe_tb_pkg::fault_bit = 77;
-    sfe_tb_pkg::fault_first_read = 1280;
-    sfe_tb_pkg::fault_last_read = 1280;
-    sfe_tb_pkg::fault_generation++;
-    sfe_tb_pkg::fault_hits = 0;
+    note("one fault in the very last read of March C- in partition 5");
+    clear_faults();
+    add_fault(5, "bank0_sram", 77, 1280);
     enter_bist();
+    bist_check_time(update_cycle, 2550, 16'h0);
     bist_wait_done(status);
     if (status != 16'hFF20) begin
       fail($sformatf("BIST status %h with a fault in partition 5, expected FF20", status));
     end
-    if (sfe_tb_pkg::fault_hits != 1) begin
-      fail($sformatf("the fault was read %0d times, expected once", sfe_tb_pkg::fault_hits));
+    check_fault_hits();
+    clear_faults();
+    leave_bist();
+    probe_traffic();
+
+    // the faults cover every memory kind and every element, and partitions
+    // 1 and 6 fault the last word of the last element
+    note("faults in one memory of every partition at once");
+    clear_faults();
+    for (int p = 0; p < 8; p++) begin
+      add_fault(p, memory_names[p % 5], (37 * p + 5) % 128, fault_reads[p]);
     end
-    sfe_tb_pkg::fault_path = "";
+    enter_bist();
+    bist_check_time(update_cycle, 2770, 16'hFFFF);
+    bist_wait_done(status);
+    if (status != 16'hFFFF) begin
+      fail($sformatf("BIST status %h with a fault in every partition, expected FFFF", status));
+    end
+    check_fault_hits();
+    clear_faults();
     leave_bist();
     probe_traffic();
 
@@ -1140,6 +1302,7 @@ module sfe_tb;
 
     note("from power-up the first packet, a bitmap write, came in the first cycle");
     wait_quiet();
+    $display("FIGURE reset_first_copy_cycles %0d", first_copy_cycles);
     if (model.copies_delivered == 0) begin
       fail("the bitmap write taken in the first cycle after reset was lost");
     end
