@@ -52,9 +52,10 @@ set_input_delay {*}$outside -min 0 [get_ports {m_axis*_tready}]
 
 # core reset
 
-set_input_delay {*}$outside 0 [get_ports rst_n]
-# rst_n reaches only the asynchronous clear of the reset synchronizer, whose release is retimed by two stages.
-# bound its assertion to one clock period and skip removal, which the synchronizer makes harmless.
+# rst_n reaches only the asynchronous clears of the reset synchronizers, whose release is retimed by two stages.
+# bound its assertion to one clock period from the pin, against the ideal clock rather than the registers'
+# mean arrival, and skip removal, which the synchronizers make harmless.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -5,6 +5,7 @@ TOP_CONFIG := flow/sfe/config.mk
 TOP_RESULTS := $(TOP_WORK)/flow/results/asap7/sfe/base
 TOP_RTL ?= $(shell tclsh flow/sfe/rtl_files.tcl rtl)
 TOP_VIEWS ?= build/sfe_partition/views
+TOP_PARTITION_GDS ?= build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.gds
 TOP_NUM_CORES ?= 4
 
 # the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
@@ -17,6 +18,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
+	PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
 	VERILOG_FILES='$(abspath $(TOP_RTL))'
 
 TOP_STAGE = tclsh flow/lib/stage.tcl
@@ -25,14 +27,26 @@ TOP_SETTINGS = cores=$(TOP_NUM_CORES) dont_use=$(TOP_DONT_USE) views=$(TOP_VIEWS
 TOP_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
 TOP_PARTITION_VIEWS = $(TOP_VIEWS)/sfe_partition.lef $(TOP_VIEWS)/sfe_partition_slow.lib $(TOP_VIEWS)/sfe_partition_fast.lib
 
-TOP_SYNTH_VARIABLES := DESIGN_* PLATFORM VERILOG_* SDC_* ADDITIONAL_* CORNER* *_LIB_FILES ASAP7_USE_VT SYNTH_* ABC_* ADDER_MAP_FILE
+TOP_SYNTH_VARIABLES := DESIGN_* PLATFORM VERILOG_* SDC_* ADDITIONAL_LEFS ADDITIONAL_LIBS CORNER* *_LIB_FILES ASAP7_USE_VT SYNTH_* ABC_* ADDER_MAP_FILE
 TOP_SYNTH_FILES = $(TOP_RTL) constraints/sfe_func.sdc $(TOP_PARTITION_VIEWS)
 
 TOP_FLOORPLAN_VARIABLES := TOP_* DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL PDN_TCL *_ROUTING_LAYER TAP*
 TOP_FLOORPLAN_FILES = flow/sfe/floorplan.tcl flow/sfe/scan.tcl flow/sfe/pdn.tcl flow/sfe/bumps.csv $(TOP_LIBRARY)
 
-TOP_PLACE_VARIABLES := PLACE_* GPL_* POST_GLOBAL_PLACE_* *_SLACK_MARGIN CELL_PAD_*
-TOP_PLACE_FILES = flow/sfe/stitch.tcl $(TOP_LIBRARY)
+TOP_PLACE_VARIABLES := PLACE_* GPL_* PRE_GLOBAL_PLACE_* POST_GLOBAL_PLACE_* PRE_DETAIL_PLACE_* CELL_PAD_*
+TOP_PLACE_FILES = flow/sfe/global_place.tcl flow/sfe/stitch.tcl flow/sfe/detail_place.tcl $(TOP_LIBRARY)
+
+TOP_CTS_VARIABLES := CTS_* PRE_CTS_* POST_CTS_* SKIP_CTS_REPAIR_TIMING *_SLACK_MARGIN
+TOP_CTS_FILES = flow/sfe/clock_setup.tcl flow/sfe/clock.tcl constraints/sfe_func.sdc
+
+TOP_GRT_VARIABLES := *ROUTING_LAYER* *_GLOBAL_ROUTE_* GLOBAL_ROUTE_* SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_* *_ANTENNAS_*
+TOP_GRT_FILES =
+
+TOP_ROUTE_VARIABLES := *_DETAIL_ROUTE_* DETAILED_ROUTE_* FILL_*
+TOP_ROUTE_FILES =
+
+TOP_FINAL_VARIABLES := *_FINAL_REPORT_* *_DENSITY_FILL_* GDS_* ADDITIONAL_GDS
+TOP_FINAL_FILES = flow/sfe/final_report.tcl $(TOP_PARTITION_GDS)
 
 # top_stage: stage, previous stage, variables, files, clean targets, build targets
 define top_stage
@@ -43,7 +57,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-report top-bumps top-check top-check-faults top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-bumps top-check top-check-faults top-picture
 
 top-synth:
 	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
@@ -55,8 +69,23 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call top_stage,place,floorplan,$(TOP_PLACE_VARIABLES),$(TOP_PLACE_FILES),clean_place clean_cts clean_route clean_finish,do-place)
 
-top-report: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
+top-cts: top-place
+	$(call top_stage,cts,place,$(TOP_CTS_VARIABLES),$(TOP_CTS_FILES),clean_cts clean_route clean_finish,do-cts)
+
+top-grt: top-cts
+	$(call top_stage,grt,cts,$(TOP_GRT_VARIABLES),$(TOP_GRT_FILES),clean_route clean_finish,do-5_1_grt)
+
+top-route: top-grt
+	$(call top_stage,route,grt,$(TOP_ROUTE_VARIABLES),$(TOP_ROUTE_FILES),clean_finish,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: top-route
+	$(call top_stage,final,route,$(TOP_FINAL_VARIABLES),$(TOP_FINAL_FILES),clean_finish,do-final do-gds)
+
+# reports for one stage, 3_place by default, without rebuilding it
+TOP_REPORT_STAGE ?= 3_place
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/report.tcl REPORT_STAGE=$(TOP_REPORT_STAGE) \
+		RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_report
 
 # the bump map is committed, and this rewrites it from the gridded floorplan
 top-bumps: top-floorplan

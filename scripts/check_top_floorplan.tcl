@@ -240,6 +240,36 @@ foreach inst [$block getInsts] {
 }
 check spine_cells [expr {![llength $outside]}] "[llength $outside] cells outside the spine, first [lrange $outside 0 2]"
 
+# data flow
+# the egress skid stages stand against the east edge and ingress against the west edge, within
+# their fences' widths and the legalizer's reach.
+
+proc cells_far_from {patterns edge limit} {
+  global block dbu
+  set die [$block getDieArea]
+  set far {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {$edge eq "east" ? [$die xMax] - [$box xMin] : [$box xMax] - [$die xMin]}]
+      if {$distance > $limit * $dbu} {
+        lappend far "$name at [um [$box xMin]]"
+      }
+      break
+    }
+  }
+  return $far
+}
+
+set far [cells_far_from {egress?.out_* egress?.extra_*} east 25]
+check skid_east [expr {![llength $far]}] "[llength $far] skid cells more than 25 um from the east edge, first [lindex $far 0]"
+set far [cells_far_from {ingress.*} west 20]
+check ingress_west [expr {![llength $far]}] "[llength $far] ingress cells more than 20 um from the west edge, first [lindex $far 0]"
+
 # routing layers
 # signals route on M1 to M7, and M8 and M9 carry power alone.
 

@@ -160,3 +160,62 @@ proc fence {name insts boxes} {
   set area [cell_area $insts]
   puts [format "fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name [llength $insts] $area $room [expr {100 * $area / $room}]]
 }
+
+# stitches the scan flip-flops into equal chains, keeping together the flip-flops of one clock net
+# within each strip of the given width, so that a shift path seldom crosses between branches of
+# the clock tree. The groups run west to east and each is walked in a serpentine by rows.
+proc scan_stitch_by_clock {chain_count input_pattern output_pattern strip_width} {
+  set block [ord::get_db_block]
+  set strip [ord::microns_to_dbu $strip_width]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend groups [list [expr {$x / $strip}] [[[$inst findITerm CLK] getNet] getName]] [list $x $y $inst]
+  }
+
+  set flops {}
+  set turn 0
+  foreach key [lsort -index 0 -integer [lsort -index 1 [dict keys $groups]]] {
+    set members [lsort -integer -index 0 [dict get $groups $key]]
+    set rows {}
+    foreach member $members {
+      dict lappend rows [expr {[lindex $member 1] / 270}] $member
+    }
+    foreach row [lsort -integer [dict keys $rows]] {
+      set line [dict get $rows $row]
+      if {$turn % 2} {
+        set line [lreverse $line]
+      }
+      incr turn
+      foreach member $line {
+        lappend flops [lindex $member 2]
+      }
+    }
+  }
+
+  set total [llength $flops]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set members [lrange $flops $first $last]
+
+    # a chain must not end on the first stage of a synchronizer, which the crossing check rejects
+    if {[string match *synchronizer.stage1* [[lindex $members end] getName]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+
+    set previous [port_net [format $input_pattern $chain]]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set output [$block findBTerm [format $output_pattern $chain]]
+    $output disconnect
+    $output connect $previous
+    puts "scan: chain $chain has [llength $members] flip-flops, the last [[lindex $members end] getName]"
+  }
+  remove_unloaded_drivers
+}

@@ -49,9 +49,28 @@ export PLACE_DENSITY = 0.60
 # the spine is 12% full, and with the partitions obstructed on every routing layer the routability mode
 # kept inflating and reverting without converging, so placement is driven by wire length and timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/sfe/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/sfe/stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/sfe/detail_place.tcl
+
+# clock tree
+# the tree builder puts the partitions' clock pins on a tree of their own and balances it against
+# the registers with the insertion delay that the partitions' Liberty views give
+
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/sfe/clock_setup.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/sfe/clock.tcl
+export CTS_SDC = $(TOP_ROOT)/constraints/sfe_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
+
+export PARTITION_GDS ?= $(TOP_ROOT)/build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/sfe/final_report.tcl

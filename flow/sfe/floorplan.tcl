@@ -100,3 +100,72 @@ foreach port {0 1 2 3} {
 }
 lappend east {*}[port_names scan_out*]
 place_edge_pins $east east $low $high {M4 M6}
+
+# placement regions
+# the top's logic is fenced along the data flow, each fence at half density so that repair and
+# clock buffers, which join no fence, find room beside it.
+
+set density 0.5
+set spine_height [expr {$high - $low}]
+set west_edge [expr {double([$die xMin]) / $dbu}]
+set east_edge [expr {double([$die xMax]) / $dbu}]
+lassign [lmap value [list [$keepout xMin] [$keepout xMax]] {expr {double($value) / $dbu}}] keepout_west keepout_east
+
+# east end
+# the skid stages and the egress enable stand against the egress pins, so that m_axis_tready and
+# the port registers see short wires, and the output buffers stand just west of them.
+
+set skid [spine_cells {egress?.out_* egress?.extra_* reset_control.egress_synchronizer.* reset_control.bist_east*
+  reset_control.egress_armed*}]
+set skid_west [expr {$east_edge - [cell_area $skid] / $spine_height / $density}]
+fence egress_skid $skid [list [list $skid_west $low $east_edge $high]]
+
+set buffers [spine_cells {egress?.buffer.*}]
+set buffer_east [expr {$skid_west - 2}]
+set buffer_west [expr {$buffer_east - [cell_area $buffers] / $spine_height / $density}]
+fence egress_buffers $buffers [list [list $buffer_west $low $buffer_east $high]]
+
+# west end
+
+set entry [spine_cells {ingress.* tap.* bus_issue.* reset_control.reset_synchronizer.* reset_control.core_*
+  reset_control.datapath_*}]
+set entry_east [expr {$west_edge + [cell_area $entry] / $spine_height / $density}]
+fence ingress $entry [list [list $west_edge $low $entry_east $high]]
+
+# columns
+# each merger queue lies in a band along its partition's drain pins, drawn at a third of the
+# density of the other fences because the drain pins crowd both ends of a partition. Global
+# placement reads a region as its bounding box, so each band is a region of its own.
+# The bus stage, the egress stages that pass the column and the partitions' reset registers lie
+# in the middle of the spine under the bus pins, east of the keep-out where the two meet.
+
+set middle [expr {($low + $high) / 2}]
+
+foreach column {0 1 2 3} {
+  set north [$block findInst partition[expr {2 * $column}]]
+
+  lassign [pin_span $north drain_*] drain_west drain_east
+  set drain_west [expr {max($drain_west, $entry_east + 2)}]
+  set drain_east [expr {min($drain_east, $buffer_west - 2)}]
+  set north_queue [spine_cells merger$column.north_*]
+  set band [expr {[cell_area $north_queue] / ($drain_east - $drain_west) / ($density / 3)}]
+  fence merger${column}_north $north_queue [list [list $drain_west [expr {$high - $band}] $drain_east $high]]
+  set south_queue [spine_cells merger$column.south_*]
+  fence merger${column}_south $south_queue [list [list $drain_west $low $drain_east [expr {$low + $band}]]]
+
+  set patterns [list bus_stage$column.* "reset_control.north_*\[$column\]*" "reset_control.south_*\[$column\]*" \
+    "reset_control.column_reset\[$column\]*"]
+  for {set port 0} {$port < $column} {incr port} {
+    set stage [expr {$column - $port}]
+    lappend patterns "egress$port.spine_stage\[$stage\].stage_item*" "egress$port.spine_stage\[$stage\].stage_valid*" \
+      "egress$port.spine_stage\[$stage\].stage_gate.*"
+  }
+  set stages [spine_cells $patterns]
+  lassign [pin_span $north bus_*] bus_west bus_east
+  if {$bus_west < $keepout_east && $bus_east > $keepout_west} {
+    set bus_west [expr {$keepout_east + 2}]
+  }
+  set bus_east [expr {min($bus_east, $buffer_west - 2)}]
+  set half_height [expr {[cell_area $stages] / ($bus_east - $bus_west) / $density / 2}]
+  fence column$column $stages [list [list $bus_west [expr {$middle - $half_height}] $bus_east [expr {$middle + $half_height}]]]
+}

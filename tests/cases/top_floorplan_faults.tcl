@@ -24,6 +24,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a skid register of egress port 0 left in the middle of the spine
+foreach inst [$block getInsts] {
+  if {[string match {egress0.out_item*} [$inst getName]]} {
+    $inst setLocation [expr {[[$block getDieArea] xMax] / 2}] [lindex [$inst getLocation] 1]
+    break
+  }
+}
+
 # an ingress pin on the east edge
 set pin [lindex [[$block findBTerm s_axis_tvalid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
