@@ -16,6 +16,7 @@ P4   partition  detailed route             -8.7      -8.7      -7.0             
 P5   partition  sign-off of P4             -8.7      -8.7      -4.9                n/a       n/a        see record P5
 T1   top        placement, early abstract  -259.4    -8,840    +13.7, ideal clock  n/a       n/a        834.2 x 264.6 um
 T2   top        placement, early abstract  -76.5     -411.8    +0.1, ideal clock   n/a       n/a        24,264 cells of its own
+T3   top        placement, early abstract  +82.5     0         -0.3, ideal clock   n/a       n/a        28,466 cells of its own
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -64,4 +65,6 @@ T1 and T2, top placement
 
 The top was placed from an early abstract of the partition. T1 missed setup by 259 ps on two kinds of path. ``m_axisK_tready`` reached the output buffer's pointers and clock gates, which were placed 600 um from the pins, and synthesis had merged the east reset synchronizer with the west one, so the west copy gated every ``m_axisK_tvalid``. The egress buffer now pops on the registered space of a two-entry skid stage at the port, and the east synchronizer takes the west release as its input. T2 missed by 76.5 ps, on ``m_axis0_tready`` to the skid stage of port 0, which the placer still put 300 um west of its pins, and on a BIST run copy merged the same way, now kept apart. The next run places the egress stages by region at the east end of the spine.
 
-The top's own logic is 21,074 cells after synthesis (9,374 registers, 65 clock gates) and 24,264 after placement, against the planned 16,000 and the ceiling of 32,000. The registers are mostly the mergers (4,370) and the egress stages and buffers (3,590), each as deep as its loop.
+T3 placed each egress skid stage and output buffer in a region at the east end of the spine beside its pins, each bus and egress stage near the column it serves, and the ingress, TAP and west reset synchronizer at the west end. Placed setup at SS met with 82.5 ps and TNS 0. The spine is 13.5% used by 28,466 cells of the top's own (10,465 registers, 73 clock gates, 8,971 buffers and inverters) and 3,770 taps. These figures rest on the early abstract of the partition.
+
+The top's own logic was 21,074 cells after synthesis (9,374 registers, 65 clock gates) and 24,264 after placement in T2, against the planned 16,000 and the ceiling of 32,000. The registers are mostly the mergers (4,370) and the egress stages and buffers (3,590), each as deep as its loop.
