@@ -14,6 +14,7 @@ P2   partition  clock tree, first try      stopped   n/a       n/a              
 P3   partition  clock tree                 +33.8     0         -0.6                n/a       n/a        33,658 cells
 P4   partition  detailed route             -8.7      -8.7      -7.0                0         0          34,050 cells
 P5   partition  sign-off of P4             -8.7      -8.7      -4.9                n/a       n/a        see record P5
+G1   partition  gate-level runs of P4       n/a       n/a       n/a                 n/a       n/a        18 of 18 runs pass
 T1   top        placement, early abstract  -259.4    -8,840    +13.7, ideal clock  n/a       n/a        834.2 x 264.6 um
 T2   top        placement, early abstract  -76.5     -411.8    +0.1, ideal clock   n/a       n/a        24,264 cells of its own
 T3   top        placement, early abstract  +82.5     0         -0.3, ideal clock   n/a       n/a        28,466 cells of its own
@@ -59,6 +60,15 @@ The whole sign-off of this database failed on a few items::
     fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[2]
 
 The setup and hold misses and the missing port buffer are left to a scripted ECO on the routed database. ``test_mode`` is read by nothing in the partition and is listed with its reason.
+
+G1, gate-level runs of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In P5 the BIST run failed at gate level on both netlists, because the bench looked for each SRAM by its RTL path and the netlist names it ``\u_bank0_sram.memory``::
+
+    fail synth/test=bist: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 16539: no SRAM bank0_sram in partition5
+
+The lookup now matches the partition and the SRAM name separately, and all 18 gate-level runs pass on the synthesized and routed netlists (``signoff run signoff/sfe_partition.toml --only lock,design,bench,gatesim``).
 
 T1 and T2, top placement
 ~~~~~~~~~~~~~~~~~~~~~~~~
