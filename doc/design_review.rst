@@ -19,7 +19,7 @@ First review
      - With entry ``n`` in bank ``n mod 4``, level rings put a whole event in one bank. After reset a 32-copy event took 59 cycles against 8.
      - serious
      - Entry ``n`` of consumer ``c`` is word ``8c + n/4`` of bank ``(n + c) mod 4``.
-     - ``+test=throughput``, 8 cycles for a 32-copy event from reset with the drain idle
+     - ``+test=throughput``, 8 cycles for a 32-copy event from reset with the drain idle, measured 8
    * - 2
      - The drain's bank reservation masked the cycle after the pick, not the write's cycle, so a read and a write met on one single-port bank.
      - serious
@@ -44,7 +44,7 @@ First review
      - Round-trip buffers behind every loop and a stage at every column made the top 25,000 to 28,000 cells against 16,000.
      - serious
      - Stages only where a wire needs one, small merger buffers behind a credit loop, and the partition's output queue covering its read pipeline.
-     - first synthesis of the top, counts in the run table
+     - first synthesis of the top, counts in the run table: 21,074 cells after synthesis and 28,466 placed, still over the plan with every loop's buffer at its round trip (runs T2 and T3)
    * - 7
      - In the steady state a partition writes half a copy a cycle, so the power virus drove the crossbar at about an eighth of its rate.
      - serious
@@ -54,7 +54,7 @@ First review
      - The kit's SRAM view charges 2.86 mW whatever the access, so it gives neither 4 mW nor 0.2 mW.
      - serious
      - A power view without power is derived at build time, and sign-off adds 4 mW to each SRAM.
-     - partition sign-off, macro power between 20 and 21 mW
+     - partition sign-off, macro power between 20 and 21 mW, measured 20.22 mW (run P5)
    * - 9
      - A bitmap write returned no credit, and twelve of them to one partition stopped the ingress for good.
      - minor
@@ -79,7 +79,7 @@ First review
      - The outline did not add up, and the crossbar crosses the bitmap SRAM and bank 1 on M6 alone, where the straps want the same tracks.
      - minor
      - The outline starts near 795 x 263 um with partitions near 193 x 104 um, and M6 straps over those macros leave at least 600 tracks free.
-     - global-route congestion of the placed partition over those macros, in the run records, and the floorplan check in CI
+     - global-route congestion of the placed partition over those macros, in the run records (381 of 1,120 free M6 tracks used, no overflow, run P4), and the floorplan check in CI
 
 Second review
 -------------
@@ -97,7 +97,7 @@ Second review
      - The IR check took power from the ring-fill window, when the broadcast bus carries one event in eight cycles and egress is idle, which understated the spine beside the keep-out.
      - serious
      - The combined IR tile map takes each instance's higher activity of the ring-fill and steady-state windows.
-     - ``+test=workload`` windows and the combined IR tile map
+     - ``+test=workload`` windows and the combined IR tile map, which is still open: no whole run of the top exists yet, and the partition's sign-off uses the ring-fill window alone
    * - 15
      - With one egress port stalled, counter reads to its consumers could wait in the event queue and use up its credits, stopping all 256 consumers.
      - serious
@@ -107,7 +107,7 @@ Second review
      - Two merger entries could not cover the four registers of the drain handshake, so with backlog only in the north partitions egress gave two copies a cycle.
      - serious
      - ``drain_ready`` is a credit pulse per freed entry, and the merger holds four entries per partition.
-     - ``+test=stall`` with backlog only in the north partitions
+     - ``+test=stall`` with backlog only in the north partitions, measured 4.00 copies per cycle
    * - 17
      - A ring reporting full at 8 entries passed every scoreboard check, since order and the drop counts still matched.
      - serious
