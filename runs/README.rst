@@ -61,6 +61,20 @@ The whole sign-off of this database failed on a few items::
 
 The setup and hold misses and the missing port buffer are left to a scripted ECO on the routed database. ``test_mode`` is read by nothing in the partition and is listed with its reason.
 
+M1, mutants
+~~~~~~~~~~~
+
+The first mutant run at the top passed its bars with four survivors. Three are now caught by better tests: a stuck fail bit in partition 6 (faults are now injected in every partition at once), a stuck bit in a bus credit counter (the bench now shows all twelve credits in use, with 17 events accepted before the first stall) and a clock gate's test enable stuck at 0, which shows only when ``scan_en`` rises and is set aside since ``[[inserted]]`` holds it at 0. A reset stretch cut from 32 to 8 cycles, tried by hand, is now caught by the first-copy bound after a reset. Two survivors remain and cannot be reached from the ports:
+
+=========================================================  ==============================================================
+Survivor                                                   Reason
+=========================================================  ==============================================================
+``sfe_replicate.sv``, ``head_kind == KIND_EVENT`` stuck 1  the bitmap stage already zeroes the bitmap of every item that is not an event
+``sfe_reset.sv``, ``egress_armed`` reset value stuck 1     differs only for a ``rst_n`` pulse shorter than its 2-cycle minimum
+=========================================================  ==============================================================
+
+Both draws (the default and ``--seed 2``) catch 30 of 30 mutants over all modules and 19 of 20 in control logic.
+
 G1, gate-level runs of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
