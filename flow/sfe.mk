@@ -5,8 +5,9 @@ TOP_CONFIG := flow/sfe/config.mk
 TOP_RESULTS := $(TOP_WORK)/flow/results/asap7/sfe/base
 TOP_RTL ?= $(shell tclsh flow/sfe/rtl_files.tcl rtl)
 TOP_VIEWS ?= build/sfe_partition/views
-TOP_PARTITION_GDS ?= build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.gds
-TOP_NUM_CORES ?= 4
+TOP_EARLY_VIEWS ?= build/sfe_partition/early_views
+TOP_PARTITION_GDS ?= build/sfe_partition/eco/7_eco.gds
+TOP_NUM_CORES ?= 8
 
 # the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -23,12 +24,13 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_STAGE = tclsh flow/lib/stage.tcl
 TOP_STAGES = $(TOP_WORK)/stages
-TOP_SETTINGS = cores=$(TOP_NUM_CORES) dont_use=$(TOP_DONT_USE) views=$(TOP_VIEWS)
+TOP_SETTINGS = cores=$(TOP_NUM_CORES) dont_use=$(TOP_DONT_USE)
 TOP_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+TOP_EARLY_PARTITION_VIEWS = $(TOP_EARLY_VIEWS)/sfe_partition.lef $(TOP_EARLY_VIEWS)/sfe_partition_slow.lib $(TOP_EARLY_VIEWS)/sfe_partition_fast.lib
 TOP_PARTITION_VIEWS = $(TOP_VIEWS)/sfe_partition.lef $(TOP_VIEWS)/sfe_partition_slow.lib $(TOP_VIEWS)/sfe_partition_fast.lib
 
 TOP_SYNTH_VARIABLES := DESIGN_* PLATFORM VERILOG_* SDC_* ADDITIONAL_LEFS ADDITIONAL_LIBS CORNER* *_LIB_FILES ASAP7_USE_VT SYNTH_* ABC_* ADDER_MAP_FILE
-TOP_SYNTH_FILES = $(TOP_RTL) constraints/sfe_func.sdc $(TOP_PARTITION_VIEWS)
+TOP_SYNTH_FILES = $(TOP_RTL) constraints/sfe_func.sdc $(TOP_EARLY_PARTITION_VIEWS)
 
 TOP_FLOORPLAN_VARIABLES := TOP_* DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL PDN_TCL *_ROUTING_LAYER TAP*
 TOP_FLOORPLAN_FILES = flow/sfe/floorplan.tcl flow/sfe/scan.tcl flow/sfe/pdn.tcl flow/sfe/bumps.csv $(TOP_LIBRARY)
@@ -37,10 +39,10 @@ TOP_PLACE_VARIABLES := PLACE_* GPL_* PRE_GLOBAL_PLACE_* POST_GLOBAL_PLACE_* PRE_
 TOP_PLACE_FILES = flow/sfe/global_place.tcl flow/sfe/stitch.tcl flow/sfe/detail_place.tcl $(TOP_LIBRARY)
 
 TOP_CTS_VARIABLES := CTS_* PRE_CTS_* POST_CTS_* SKIP_CTS_REPAIR_TIMING *_SLACK_MARGIN
-TOP_CTS_FILES = flow/sfe/clock_setup.tcl flow/sfe/clock.tcl constraints/sfe_func.sdc
+TOP_CTS_FILES = flow/sfe/clock_setup.tcl flow/sfe/clock.tcl constraints/sfe_func.sdc $(TOP_PARTITION_VIEWS)
 
 TOP_GRT_VARIABLES := *ROUTING_LAYER* *_GLOBAL_ROUTE_* GLOBAL_ROUTE_* SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_* *_ANTENNAS_*
-TOP_GRT_FILES =
+TOP_GRT_FILES = flow/sfe/global_route.tcl
 
 TOP_ROUTE_VARIABLES := *_DETAIL_ROUTE_* DETAILED_ROUTE_* FILL_*
 TOP_ROUTE_FILES =
@@ -48,18 +50,21 @@ TOP_ROUTE_FILES =
 TOP_FINAL_VARIABLES := *_FINAL_REPORT_* *_DENSITY_FILL_* GDS_* ADDITIONAL_GDS
 TOP_FINAL_FILES = flow/sfe/final_report.tcl $(TOP_PARTITION_GDS)
 
+# the stages up to placement read the partition's early views, and the later ones its final views
+TOP_ORFS_EARLY = $(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_EARLY_VIEWS))
+
 # top_stage: stage, previous stage, variables, files, clean targets, build targets
 define top_stage
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) $(1) '$(2)' $(TOP_CONFIG) '$(3)' '$(TOP_SETTINGS)' $(4); then \
 		$(TOP_ORFS) $(5) && \
-		$(TOP_ORFS) $(6) && \
+		$(if $(filter synth floorplan place,$(1)),$(TOP_ORFS_EARLY),$(TOP_ORFS)) $(6) && \
 		$(TOP_STAGE) stamp $(TOP_STAGES) $(1); \
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-bumps top-check top-check-faults top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-bumps top-check top-check-faults top-picture top-picture-routed
 
-top-synth:
+top-synth: partition-early-abstract
 	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
@@ -69,7 +74,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call top_stage,place,floorplan,$(TOP_PLACE_VARIABLES),$(TOP_PLACE_FILES),clean_place clean_cts clean_route clean_finish,do-place)
 
-top-cts: top-place
+top-cts: top-place partition-abstract
 	$(call top_stage,cts,place,$(TOP_CTS_VARIABLES),$(TOP_CTS_FILES),clean_cts clean_route clean_finish,do-cts)
 
 top-grt: top-cts
@@ -104,3 +109,7 @@ top-check-faults: top-place
 
 top-picture: top-place
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/sfe/picture.tcl
+
+top-picture-routed: top-final
+	PICTURE_STAGE=6_final PICTURE_FILE=runs/sfe_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -no_init flow/sfe/picture.tcl

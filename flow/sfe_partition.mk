@@ -6,7 +6,7 @@ PARTITION_FLOW := $(PARTITION_WORK)/flow
 PARTITION_RESULTS := $(PARTITION_FLOW)/results/asap7/sfe_partition/base
 # the partition rebuilds only for its own sources, as designs/sfe_partition.json lists them
 PARTITION_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfe_partition.json'))['files']))")
-PARTITION_NUM_CORES ?= 4
+PARTITION_NUM_CORES ?= 8
 
 # the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -49,7 +49,7 @@ define partition_stage
 	fi
 endef
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-abstract partition-report partition-check partition-check-bad partition-picture
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-abstract partition-early-abstract partition-report partition-check partition-check-bad partition-picture
 
 $(PARTITION_WORK)/views/fakeram_256x128.lib: flow/sfe_partition/sram_view.tcl
 	mkdir -p $(dir $@)
@@ -74,18 +74,39 @@ partition-route: partition-cts
 partition-final: partition-route
 	$(call partition_stage,final,route,$(PARTITION_FINAL_VARIABLES),$(PARTITION_FINAL_FILES),clean_finish,do-final do-gds)
 
+PARTITION_ECO := $(PARTITION_WORK)/eco
+PARTITION_ECO_CORES ?= 6
+PARTITION_ECO_VARIABLES := ECO_* CORNERS *_LIB_FILES
+PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl constraints/sfe_partition_func.sdc
+
+partition-eco: partition-final
+	@if ! $(PARTITION_STAGE) check $(PARTITION_WORK)/stages eco final $(PARTITION_CONFIG) '$(PARTITION_ECO_VARIABLES)' \
+		'$(PARTITION_SETTINGS) eco_cores=$(PARTITION_ECO_CORES)' $(PARTITION_ECO_FILES); then \
+		rm -rf $(PARTITION_ECO) && \
+		$(PARTITION_ORFS) NUM_CORES=$(PARTITION_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages eco; \
+	fi
+
 # one session a corner, because with several corners loaded every view gets the slow clock-to-output
-PARTITION_ABSTRACT_SOURCE ?= 6_final
-partition-abstract: $(if $(filter 4_cts,$(PARTITION_ABSTRACT_SOURCE)),partition-cts,partition-final)
+# arguments are the source stage, its folder and the folder of the views
+define partition_views
 	for corner in slow typ fast; do \
-		$(PARTITION_ORFS) run CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) RUN_LOG_NAME_STEM=abstract_$$corner \
-			RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/abstract.tcl || exit 1; \
+		$(PARTITION_ORFS) run CORNERS=$$corner ABSTRACT_SOURCE=$(1) ABSTRACT_DIR=$(CURDIR)/$(2) \
+			RUN_LOG_NAME_STEM=abstract_$(1)_$$corner RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/abstract.tcl || exit 1; \
 	done
-	mkdir -p $(PARTITION_WORK)/views
-	cp $(PARTITION_RESULTS)/sfe_partition.lef $(PARTITION_WORK)/views/sfe_partition.lef
-	cp $(PARTITION_RESULTS)/sfe_partition_slow.lib $(PARTITION_WORK)/views/sfe_partition_slow.lib
-	cp $(PARTITION_RESULTS)/sfe_partition_typ.lib $(PARTITION_WORK)/views/sfe_partition_typical.lib
-	cp $(PARTITION_RESULTS)/sfe_partition_fast.lib $(PARTITION_WORK)/views/sfe_partition_fast.lib
+	mkdir -p $(3)
+	cp $(2)/sfe_partition.lef $(3)/sfe_partition.lef
+	cp $(2)/sfe_partition_slow.lib $(3)/sfe_partition_slow.lib
+	cp $(2)/sfe_partition_typ.lib $(3)/sfe_partition_typical.lib
+	cp $(2)/sfe_partition_fast.lib $(3)/sfe_partition_fast.lib
+endef
+
+# the top is placed against views taken after the partition's clock tree, and builds its clock tree against the final ones
+partition-abstract: partition-eco
+	$(call partition_views,7_eco,$(PARTITION_ECO),$(PARTITION_WORK)/views)
+
+partition-early-abstract: partition-cts
+	$(call partition_views,4_cts,$(PARTITION_RESULTS),$(PARTITION_WORK)/early_views)
 
 PARTITION_REPORT_STAGE ?= 3_place
 PARTITION_REPORT_MODE ?= func

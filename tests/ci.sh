@@ -27,6 +27,5 @@ signoff run signoff/sfe_partition.toml --early build/sfe_partition/flow/results/
   --out "$out/sfe_partition-early"
 
 # top on its synthesized netlist, with views of the partition after its clock tree
-make partition-abstract PARTITION_ABSTRACT_SOURCE=4_cts
 make top-synth
 signoff run signoff/sfe.toml --early build/sfe/flow/results/asap7/sfe/base/1_synth.v --out "$out/sfe-early"

@@ -68,6 +68,7 @@ export HOLD_SLACK_MARGIN = 5
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/sfe/global_route.tcl
 
 # final
 

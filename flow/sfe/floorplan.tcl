@@ -135,7 +135,9 @@ fence ingress $entry [list [list $west_edge $low $entry_east $high]]
 # columns
 # each merger queue lies in a band along its partition's drain pins, drawn at a third of the
 # density of the other fences because the drain pins crowd both ends of a partition. Global
-# placement reads a region as its bounding box, so each band is a region of its own.
+# placement reads a region as its bounding box, so each band is a region of its own. The merger of
+# the keep-out's column starts east of it, which leaves the lanes beside it to the bus and egress,
+# since with its queues there the lanes overflowed in global routing.
 # The bus stage, the egress stages that pass the column and the partitions' reset registers lie
 # in the middle of the spine under the bus pins, east of the keep-out where the two meet.
 
@@ -147,6 +149,9 @@ foreach column {0 1 2 3} {
   lassign [pin_span $north drain_*] drain_west drain_east
   set drain_west [expr {max($drain_west, $entry_east + 2)}]
   set drain_east [expr {min($drain_east, $buffer_west - 2)}]
+  if {$drain_west < $keepout_east && $drain_east > $keepout_west} {
+    set drain_west [expr {$keepout_east + 5}]
+  }
   set north_queue [spine_cells merger$column.north_*]
   set band [expr {[cell_area $north_queue] / ($drain_east - $drain_west) / ($density / 3)}]
   fence merger${column}_north $north_queue [list [list $drain_west [expr {$high - $band}] $drain_east $high]]

@@ -22,6 +22,7 @@ if {[string match 6_* $stage]} {
 } elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
@@ -38,9 +39,9 @@ puts [format "spine rows %.1f um2, utilization of the spine %.1f%%" $rows [expr 
 
 # timing
 
-report_worst_slack -max -corner slow
+report_worst_slack -max
 report_tns -max
-report_worst_slack -min -corner fast
+report_worst_slack -min
 report_tns -min
 if {!$placed} {
   report_clock_skew

@@ -4,22 +4,23 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(ABSTRACT_SOURCE)
 set corner $::env(CORNERS)
-read_db $::env(RESULTS_DIR)/$stage.odb
+set folder [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $::env(RESULTS_DIR)}]
+read_db $folder/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # write_timing_model counts the clock port's driving cell into every arc, so the views are timed without it
 set ::env(SDC_VIEW) 1
 set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $folder/$stage.spef]} {
+  read_spef $folder/$stage.spef
 } else {
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $folder/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
 }

@@ -57,3 +57,12 @@ export HOLD_SLACK_MARGIN = 5
 
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_VIEW)
+
+# eco
+# the flow's final extraction uses the same rules and via resistances as sign-off's, so its SPEF stands in for sign-off's
+export ECO_SOURCE = $(RESULTS_DIR)/6_final.odb
+export ECO_SPEF = $(RESULTS_DIR)/6_final.spef
+export ECO_DIR = $(PROJECT_DIR)/build/sfe_partition/eco
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
