@@ -92,6 +92,10 @@ set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 if {[info exists ::env(SDC_SCAN_FREE)]} {
   set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
+  # the flow gives the scan inputs ten cycles for setup, since they shift at 10 ns, which the shift mode signs off,
+  # and keeps their hold check on the launching edge
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
 } else {
   # the scan inputs are tied low outside shift.
   set_case_analysis 0 [get_ports {scan_in[*]}]

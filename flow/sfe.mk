@@ -111,5 +111,5 @@ top-picture: top-place
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/sfe/picture.tcl
 
 top-picture-routed: top-final
-	PICTURE_STAGE=6_final PICTURE_FILE=runs/sfe_routed.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash -no_init flow/sfe/picture.tcl
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
+		-r flow/lib/gds_picture.py

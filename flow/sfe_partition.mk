@@ -49,7 +49,7 @@ define partition_stage
 	fi
 endef
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-abstract partition-early-abstract partition-report partition-check partition-check-bad partition-picture
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-abstract partition-early-abstract partition-report partition-check partition-check-bad partition-picture partition-picture-routed
 
 $(PARTITION_WORK)/views/fakeram_256x128.lib: flow/sfe_partition/sram_view.tcl
 	mkdir -p $(dir $@)
@@ -133,3 +133,7 @@ partition-check-bad: partition-place
 partition-picture: partition-place
 	PICTURE_DATABASE=$(PARTITION_RESULTS)/3_place.odb PICTURE_FILE=runs/sfe_partition_placed.png \
 		openroad -python -exit -no_splash flow/lib/picture.py
+
+partition-picture-routed: partition-eco
+	klayout -zz -rd gds=$(PARTITION_ECO)/7_eco.gds -rd png=runs/sfe_partition_routed.png -rd width=2000 -rd height=1030 \
+		-r flow/lib/gds_picture.py

@@ -4,8 +4,14 @@ patience = 2
 
 [files]
 synth = "build/sfe_partition/flow/results/asap7/sfe_partition/base/1_synth.v"
-odb = "build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.odb"
-gds = "build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.gds"
+odb = "build/sfe_partition/eco/7_eco.odb"
+gds = "build/sfe_partition/eco/7_eco.gds"
+
+# the closing ECO on the routed partition may resize cells and add buffers, and nothing else
+[frozen]
+start = "build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.odb"
+keep = ["ports", "logic", "pins", "outline"]
+reason = "the closing ECO repairs timing and buffers the scan outputs on the routed partition"
 
 # the power view keeps the kit's timing and drops its per-edge power, and [power] adds 4 mW per instance
 [[macro]]
