@@ -4,7 +4,7 @@ TOP_WORK := build/sfe
 TOP_CONFIG := flow/sfe/config.mk
 TOP_RESULTS := $(TOP_WORK)/flow/results/asap7/sfe/base
 TOP_RTL ?= $(shell tclsh flow/sfe/rtl_files.tcl rtl)
-TOP_VIEWS ?= build/sfe_partition/views
+TOP_VIEWS ?= build/sfe_partition/routed_views
 TOP_EARLY_VIEWS ?= build/sfe_partition/early_views
 TOP_PARTITION_GDS ?= build/sfe_partition/eco/7_eco.gds
 TOP_NUM_CORES ?= 8
@@ -50,7 +50,7 @@ TOP_ROUTE_FILES =
 TOP_FINAL_VARIABLES := *_FINAL_REPORT_* *_DENSITY_FILL_* GDS_* ADDITIONAL_GDS
 TOP_FINAL_FILES = flow/sfe/final_report.tcl $(TOP_PARTITION_GDS)
 
-# the stages up to placement read the partition's early views, and the later ones its final views
+# the stages up to placement read the partition's early views, and the later ones the views of the routed partition
 TOP_ORFS_EARLY = $(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_EARLY_VIEWS))
 
 # top_stage: stage, previous stage, variables, files, clean targets, build targets
@@ -74,7 +74,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call top_stage,place,floorplan,$(TOP_PLACE_VARIABLES),$(TOP_PLACE_FILES),clean_place clean_cts clean_route clean_finish,do-place)
 
-top-cts: top-place partition-abstract
+top-cts: top-place partition-routed-abstract
 	$(call top_stage,cts,place,$(TOP_CTS_VARIABLES),$(TOP_CTS_FILES),clean_cts clean_route clean_finish,do-cts)
 
 top-grt: top-cts
@@ -83,7 +83,7 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,grt,$(TOP_ROUTE_VARIABLES),$(TOP_ROUTE_FILES),clean_finish,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route
+top-final: top-route partition-eco
 	$(call top_stage,final,route,$(TOP_FINAL_VARIABLES),$(TOP_FINAL_FILES),clean_finish,do-final do-gds)
 
 # reports for one stage, 3_place by default, without rebuilding it

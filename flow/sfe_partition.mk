@@ -49,7 +49,7 @@ define partition_stage
 	fi
 endef
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-abstract partition-early-abstract partition-report partition-check partition-check-bad partition-picture partition-picture-routed
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-abstract partition-early-abstract partition-routed-abstract partition-report partition-check partition-check-bad partition-picture partition-picture-routed
 
 $(PARTITION_WORK)/views/fakeram_256x128.lib: flow/sfe_partition/sram_view.tcl
 	mkdir -p $(dir $@)
@@ -101,12 +101,16 @@ define partition_views
 	cp $(2)/sfe_partition_fast.lib $(3)/sfe_partition_fast.lib
 endef
 
-# the top is placed against views taken after the partition's clock tree, and builds its clock tree against the final ones
+# sign-off reads the views of the partition after its ECO. The top is placed against views taken after the
+# partition's clock tree, and builds its clock tree against views of the routed partition, whose clock the ECO leaves alone.
 partition-abstract: partition-eco
 	$(call partition_views,7_eco,$(PARTITION_ECO),$(PARTITION_WORK)/views)
 
 partition-early-abstract: partition-cts
 	$(call partition_views,4_cts,$(PARTITION_RESULTS),$(PARTITION_WORK)/early_views)
+
+partition-routed-abstract: partition-final
+	$(call partition_views,6_final,$(PARTITION_RESULTS),$(PARTITION_WORK)/routed_views)
 
 PARTITION_REPORT_STAGE ?= 3_place
 PARTITION_REPORT_MODE ?= func
