@@ -20,7 +20,7 @@ clean:
 	rm -rf build/*
 
 # every level from RTL to GDS, the sign-off of each, and the project's own scripts
-signoff-partition: partition-abstract
+signoff-partition: partition-abstract partition-stream
 	signoff run signoff/sfe_partition.toml --out build/signoff/sfe_partition
 
 signoff-top: signoff-partition top-final

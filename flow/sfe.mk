@@ -6,7 +6,7 @@ TOP_RESULTS := $(TOP_WORK)/flow/results/asap7/sfe/base
 TOP_RTL ?= $(shell tclsh flow/sfe/rtl_files.tcl rtl)
 TOP_VIEWS ?= build/sfe_partition/routed_views
 TOP_EARLY_VIEWS ?= build/sfe_partition/early_views
-TOP_PARTITION_GDS ?= build/sfe_partition/eco/7_eco.gds
+TOP_PARTITION_GDS ?= build/sfe_partition/eco/sfe_partition.gds
 TOP_NUM_CORES ?= 8
 
 # the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
@@ -83,7 +83,7 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,grt,$(TOP_ROUTE_VARIABLES),$(TOP_ROUTE_FILES),clean_finish,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route partition-eco
+top-final: top-route partition-stream
 	$(call top_stage,final,route,$(TOP_FINAL_VARIABLES),$(TOP_FINAL_FILES),clean_finish,do-final do-gds)
 
 # reports for one stage, 3_place by default, without rebuilding it

@@ -49,7 +49,7 @@ define partition_stage
 	fi
 endef
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-abstract partition-early-abstract partition-routed-abstract partition-report partition-check partition-check-bad partition-picture partition-picture-routed
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-stream partition-abstract partition-early-abstract partition-routed-abstract partition-report partition-check partition-check-bad partition-picture partition-picture-routed
 
 $(PARTITION_WORK)/views/fakeram_256x128.lib: flow/sfe_partition/sram_view.tcl
 	mkdir -p $(dir $@)
@@ -75,7 +75,7 @@ partition-final: partition-route
 	$(call partition_stage,final,route,$(PARTITION_FINAL_VARIABLES),$(PARTITION_FINAL_FILES),clean_finish,do-final do-gds)
 
 PARTITION_ECO := $(PARTITION_WORK)/eco
-PARTITION_ECO_CORES ?= 6
+PARTITION_ECO_CORES ?= 8
 PARTITION_ECO_VARIABLES := ECO_* CORNERS *_LIB_FILES
 PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl constraints/sfe_partition_func.sdc
 
@@ -86,6 +86,10 @@ partition-eco: partition-final
 		$(PARTITION_ORFS) NUM_CORES=$(PARTITION_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages eco; \
 	fi
+
+# the ECO's layout is streamed again from a DEF in which folded end segments stand as wires of their own
+partition-stream: partition-eco
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/stream.tcl RUN_LOG_NAME_STEM=7_stream
 
 # one session a corner, because with several corners loaded every view gets the slow clock-to-output
 # arguments are the source stage, its folder and the folder of the views
@@ -138,6 +142,6 @@ partition-picture: partition-place
 	PICTURE_DATABASE=$(PARTITION_RESULTS)/3_place.odb PICTURE_FILE=runs/sfe_partition_placed.png \
 		openroad -python -exit -no_splash flow/lib/picture.py
 
-partition-picture-routed: partition-eco
-	klayout -zz -rd gds=$(PARTITION_ECO)/7_eco.gds -rd png=runs/sfe_partition_routed.png -rd width=2000 -rd height=1030 \
+partition-picture-routed: partition-stream
+	klayout -zz -rd gds=$(PARTITION_ECO)/sfe_partition.gds -rd png=runs/sfe_partition_routed.png -rd width=2000 -rd height=1030 \
 		-r flow/lib/gds_picture.py

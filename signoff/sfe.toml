@@ -16,7 +16,7 @@ lib = { slow = "build/sfe_partition/views/fakeram_256x128.lib", typical = "build
 [[macro]]
 name = "sfe_partition"
 lef = "build/sfe_partition/views/sfe_partition.lef"
-gds = "build/sfe_partition/eco/7_eco.gds"
+gds = "build/sfe_partition/eco/sfe_partition.gds"
 lib = { slow = "build/sfe_partition/views/sfe_partition_slow.lib", typical = "build/sfe_partition/views/sfe_partition_typical.lib", fast = "build/sfe_partition/views/sfe_partition_fast.lib" }
 
 [[mode]]

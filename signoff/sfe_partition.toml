@@ -5,7 +5,7 @@ patience = 2
 [files]
 synth = "build/sfe_partition/flow/results/asap7/sfe_partition/base/1_synth.v"
 odb = "build/sfe_partition/eco/7_eco.odb"
-gds = "build/sfe_partition/eco/7_eco.gds"
+gds = "build/sfe_partition/eco/sfe_partition.gds"
 
 # the closing ECO on the routed partition may resize cells and add buffers, and nothing else
 [frozen]

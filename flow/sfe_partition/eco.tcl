@@ -140,13 +140,19 @@ foreach inst $changed {
   }
 }
 set touched [lsort -unique $touched]
-foreach net $touched {
+puts "eco: [llength $touched] nets touched"
+
+# every signal net is routed again from its guides, because the router drops the min-area patches of
+# the wires that it keeps, which left thousands of min-area and corner spacing faults
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: [llength $touched] nets rerouted"
+puts "eco: $rerouted nets rerouted"
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
