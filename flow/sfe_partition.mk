@@ -49,7 +49,7 @@ define partition_stage
 	fi
 endef
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-stream partition-abstract partition-early-abstract partition-routed-abstract partition-report partition-check partition-check-bad partition-picture partition-picture-routed
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final partition-eco partition-swap partition-stream partition-abstract partition-early-abstract partition-routed-abstract partition-report partition-check partition-check-bad partition-picture partition-picture-routed
 
 $(PARTITION_WORK)/views/fakeram_256x128.lib: flow/sfe_partition/sram_view.tcl
 	mkdir -p $(dir $@)
@@ -87,9 +87,13 @@ partition-eco: partition-final
 		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages eco; \
 	fi
 
-# the ECO's layout is streamed again from a DEF in which folded end segments stand as wires of their own
-partition-stream: partition-eco
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/stream.tcl RUN_LOG_NAME_STEM=7_stream
+# drivers of nets over the slew limit take the SLVT flavour, which changes no wire
+partition-swap: partition-eco
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/swap.tcl RUN_LOG_NAME_STEM=8_swap
+
+# the layout is streamed again from a DEF in which folded end segments stand as wires of their own
+partition-stream: partition-swap
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/stream.tcl RUN_LOG_NAME_STEM=8_stream
 
 # one session a corner, because with several corners loaded every view gets the slow clock-to-output
 # arguments are the source stage, its folder and the folder of the views
@@ -107,8 +111,8 @@ endef
 
 # sign-off reads the views of the partition after its ECO. The top is placed against views taken after the
 # partition's clock tree, and builds its clock tree against views of the routed partition, whose clock the ECO leaves alone.
-partition-abstract: partition-eco
-	$(call partition_views,7_eco,$(PARTITION_ECO),$(PARTITION_WORK)/views)
+partition-abstract: partition-swap
+	$(call partition_views,8_swap,$(PARTITION_ECO),$(PARTITION_WORK)/views)
 
 partition-early-abstract: partition-cts
 	$(call partition_views,4_cts,$(PARTITION_RESULTS),$(PARTITION_WORK)/early_views)

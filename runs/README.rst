@@ -18,6 +18,10 @@ G1   partition  gate-level runs of P4       n/a       n/a       n/a             
 T1   top        placement, early abstract  -259.4    -8,840    +13.7, ideal clock  n/a       n/a        834.2 x 264.6 um
 T2   top        placement, early abstract  -76.5     -411.8    +0.1, ideal clock   n/a       n/a        24,264 cells of its own
 T3   top        placement, early abstract  +82.5     0         -0.3, ideal clock   n/a       n/a        28,466 cells of its own
+P6   partition  detailed route, 8 threads  -8.7      -8.7      -7.4                0         0          P1 to P4 again from a clean build
+P7   partition  ECO keeping the wires      +7.2      0         +4.8                n/a       see P7     sign-off: routing, drc, lvs fail
+T4   top        placement, early views     +18.1     0         -0.4, ideal clock   n/a       n/a        scan inputs at the shift period
+T5   top        clock tree, routed views   +0.4      0         2,370 hold buffers  n/a       n/a        see record T5
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -92,3 +96,27 @@ The top was placed from an early abstract of the partition. T1 missed setup by 2
 T3 placed each egress skid stage and output buffer in a region at the east end of the spine beside its pins, each bus and egress stage near the column it serves, and the ingress, TAP and west reset synchronizer at the west end. Placed setup at SS met with 82.5 ps and TNS 0. The spine is 13.5% used by 28,466 cells of the top's own (10,465 registers, 73 clock gates, 8,971 buffers and inverters) and 3,770 taps. These figures rest on the early abstract of the partition.
 
 The top's own logic was 21,074 cells after synthesis (9,374 registers, 65 clock gates) and 24,264 after placement in T2, against the planned 16,000 and the ceiling of 32,000. The registers are mostly the mergers (4,370) and the egress stages and buffers (3,590), each as deep as its loop.
+
+P6, the partition rebuilt at eight threads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was empty at the start of this run, so the partition was built again from RTL, now at eight threads a stage. Synthesis, placement and the clock tree gave the same database as P1 to P3 (6,943 hold buffers again), and detailed routing reached 0 violations in 51 minutes. The flow's extraction gave the same setup miss as P4, -8.7 ps on ``pointers.full[17]`` to ``replicate.lane_payload[79]``, and -7.4 ps of hold at FF.
+
+P7, the first closing ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/sfe_partition/eco.tcl`` reads the routed database and its SPEF at both corners, buffers the three scan outputs that met logic, repairs setup with a 10 ps margin and hold with a 6 ps margin, places the 303 new and resized cells with every other cell locked, and reroutes the 605 nets that they touch. The flow's extraction afterwards gave +7.2 ps of setup and +4.8 ps of hold, and the router counted no violation. Sign-off of this database failed in three checks that the earlier route had passed::
+
+    fail rules/Min_Area/M2: 14949 in .../routing/violations.txt: _00001_ at 110.133 87.903 um, ...
+    fail rule/V1.M2.EN.2: 10562 of 'enclosure of V1 by M2 on one side : 5nm' ...
+    fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 104.874 14.535 um, ...
+
+The routed DEF held 54,757 patch rectangles before the ECO and none after it, so the router had written back the wires that it kept without their min-area patches. The ECO now routes every signal net again from its guides. The five missing M2 pieces were the extensions of wires whose last segment folds back by 3 nm, which the stream converter joins into the segment before. The GDS is now streamed by ``flow/sfe_partition/stream.tcl`` from a DEF in which such a segment is a wire of its own (``flow/lib/split_short_segments.py``, 15 wires).
+
+T4 and T5, top placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's functional SDC had timed the top's scan inputs at the core period, and repair chased a 163 ps miss from ``scan_in[35]`` across the die to ``partition7/scan_in[3]``, which only shifts at 10 ns. The flow now gives those inputs ten cycles for setup. T4 placed the top against views of the partition after its clock tree and met setup by 18.1 ps, on the reset synchronizer's path from the west end to the east end.
+
+The views written after the partition's clock tree gave 368 to 409 ps of insertion delay at SS, against 300 to 337 ps from the routed partition. The top's clock tree is therefore built against views of the routed partition (T5). It met setup after repair with 2,370 hold buffers. With the clock entering at the west end of an 834 um spine, the top's registers are clocked 829 to 1,213 ps after the clock pin at SS and the partitions' clock pins 706 to 779 ps, so their registers lie near 1,006 to 1,116 ps. The spread among the top's own registers costs hold on the port paths, whose budgets count from the mean arrival.
+

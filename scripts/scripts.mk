@@ -9,7 +9,7 @@ SCRIPTS_OPENROAD = openroad -exit -no_splash -threads 1
 
 # the latest database that each flow has written
 scripts_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
-SCRIPTS_PARTITION_DATABASE ?= $(firstword $(wildcard build/sfe_partition/eco/7_eco.odb) $(call scripts_stage,$(SCRIPTS_PARTITION_RESULTS)))
+SCRIPTS_PARTITION_DATABASE ?= $(firstword $(wildcard build/sfe_partition/eco/8_swap.odb) $(call scripts_stage,$(SCRIPTS_PARTITION_RESULTS)))
 SCRIPTS_TOP_DATABASE ?= $(call scripts_stage,$(SCRIPTS_TOP_RESULTS))
 
 .PHONY: scripts-netlists scan-flush scan-flush-flat scan-flush-bad flat-timing flat-timing-bad ir-map ir-map-placed ir-map-bad slvt slvt-bad

@@ -4,10 +4,10 @@ patience = 2
 
 [files]
 synth = "build/sfe_partition/flow/results/asap7/sfe_partition/base/1_synth.v"
-odb = "build/sfe_partition/eco/7_eco.odb"
+odb = "build/sfe_partition/eco/8_swap.odb"
 gds = "build/sfe_partition/eco/sfe_partition.gds"
 
-# the closing ECO on the routed partition may resize cells and add buffers, and nothing else
+# the closing ECO and the flavour swap on the routed partition may resize cells and add buffers, and nothing else
 [frozen]
 start = "build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.odb"
 keep = ["ports", "logic", "pins", "outline"]

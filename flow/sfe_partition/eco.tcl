@@ -140,19 +140,13 @@ foreach inst $changed {
   }
 }
 set touched [lsort -unique $touched]
-puts "eco: [llength $touched] nets touched"
-
-# every signal net is routed again from its guides, because the router drops the min-area patches of
-# the wires that it keeps, which left thousands of min-area and corner spacing faults
-set rerouted 0
-foreach net [$block getNets] {
+foreach net $touched {
   set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
-puts "eco: $rerouted nets rerouted"
+puts "eco: [llength $touched] nets rerouted"
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
@@ -185,6 +179,12 @@ set channel [open $output/7_eco_check_drc.rpt r]
 puts "eco: [regexp -all -line {^violation type:} [read $channel]] markers from check_drc with fill"
 close $channel
 
+# database, netlist and layout
+# they are written before extraction, which drops the router's min-area patches from the wires
+write_db $output/7_eco.odb
+write_def $output/7_eco.def
+write_verilog $output/7_eco.v -remove_cells [find_physical_only_masters]
+
 # timing on the new extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -196,12 +196,6 @@ report_eco_timing after
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 4
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 4
 
-# database, netlist and layout
-write_db $output/7_eco.odb
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $output/7_eco.def
-write_verilog $output/7_eco.v -remove_cells [find_physical_only_masters]
 
 # the layout file finds its LEFs relative to the DEF's folder, so it is written beside the DEF
 exec $::env(PYTHON_EXE) $::env(UTILS_DIR)/generate_klayout_tech.py \

@@ -1,7 +1,7 @@
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 set folder $::env(ECO_DIR)
 
-exec python3 $project/flow/lib/split_short_segments.py $folder/7_eco.def $folder/sfe_partition.def >@ stdout 2>@ stderr
+exec python3 $project/flow/lib/split_short_segments.py $folder/8_swap.def $folder/sfe_partition.def >@ stdout 2>@ stderr
 
 # the layout file finds its LEFs relative to the DEF's folder, which is the ECO's
 exec klayout -zz -rd design_name=$::env(DESIGN_NAME) \

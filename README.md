@@ -56,9 +56,11 @@ The project needs these tools, all installed on the build machine and used where
 |---|---|
 | `.ci/run` | the test command: bench, coverage and mutants at the top, bench at the partition, the four-state check, the partition through global placement with its floorplan check, and `signoff run --early` at both levels |
 | `make bench` | the bench alone, through `signoff` |
-| `make partition-final` | the partition from RTL to GDS |
-| `make partition-abstract` | the partition's LEF and one Liberty view per corner, each written in a session of its own |
-| `make top-place` | the top from RTL to placement, from the partition's views |
+| `make partition-final` | the partition from RTL to its routed database and GDS |
+| `make partition-stream` | the partition's closing ECO on the routed database (`flow/sfe_partition/eco.tcl`) and the GDS that sign-off reads |
+| `make partition-abstract` | the partition's LEF and one Liberty view per corner from the ECO's database, each written in a session of its own |
+| `make top-place` | the top from RTL to placement, against views of the partition taken after its clock tree |
+| `make top-final` | the top's clock tree, routing and GDS, against views of the routed partition, with the partition's GDS merged in |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts |
 
 `build/` holds every result and is never committed. A stage is rebuilt when the content of its inputs changes, as recorded by `flow/lib/stage.tcl`.
