@@ -173,13 +173,8 @@ puts "eco: $violations violations after detailed_route"
 if {$violations > 0} {
   error "ECO routing has $violations violations, see $output/7_eco_drc.rpt"
 }
-# check_drc reports marker kinds that the router does not count, so they are listed here and the layout is judged by sign-off's drc
-drt::check_drc -output_file $output/7_eco_check_drc.rpt
-set channel [open $output/7_eco_check_drc.rpt r]
-puts "eco: [regexp -all -line {^violation type:} [read $channel]] markers from check_drc with fill"
-close $channel
 
-# database, netlist and layout
+# database and netlist
 # they are written before extraction, which drops the router's min-area patches from the wires
 write_db $output/7_eco.odb
 write_def $output/7_eco.def
@@ -195,20 +190,3 @@ foreach corner $::env(CORNERS) {
 report_eco_timing after
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 4
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 4
-
-
-# the layout file finds its LEFs relative to the DEF's folder, so it is written beside the DEF
-exec $::env(PYTHON_EXE) $::env(UTILS_DIR)/generate_klayout_tech.py \
-  --template $::env(KLAYOUT_TECH_FILE) \
-  --output $output/klayout.lyt \
-  --lef-files $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
-  --reference-dir $output \
-  --map-files {*}[glob -nocomplain $::env(PLATFORM_DIR)/*map] >@ stdout 2>@ stderr
-exec klayout -zz -rd design_name=$::env(DESIGN_NAME) \
-  -rd in_def=$output/7_eco.def \
-  -rd in_files=$::env(GDS_FILES) \
-  -rd seal_file= \
-  -rd out_file=$output/7_eco.gds \
-  -rd tech_file=$output/klayout.lyt \
-  -rd layer_map=[expr {[info exists ::env(GDS_LAYER_MAP)] ? $::env(GDS_LAYER_MAP) : ""}] \
-  -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
