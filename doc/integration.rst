@@ -34,7 +34,7 @@ SDC        ``func``, ``shift``, ``bist``           the constraints of each mode,
 
 The corners are SS at 0.63 V and 100 C, typical at 0.7 V and 25 C, and FF at 0.77 V and 0 C. Each Liberty view is written with one corner loaded, because with several loaded the fast view receives the slow clock-to-output and hides hold misses. The views are written from constraints without a driving cell on ``clk``, since that cell's delay would otherwise be counted into every arc.
 
-The top's sign-off reads the partition's views from ``build/sfe_partition/views/``, as ``sfe_partition.lef`` and ``sfe_partition_slow.lib``, ``sfe_partition_typical.lib`` and ``sfe_partition_fast.lib``. The SRAM macro ``fakeram_256x128`` comes from the kit as an abstract alone, with a LEF, a typical Liberty view and a model but no layout. The GDS therefore has no layout inside the 40 SRAM cells, and the chip must put a memory of the same outline and pins in each. The SRAM timing and power figures rest on that typical-only view and are estimates.
+The partition's final views are written from its database after the closing ECO and the flavour swap. The top's own flow places against views written after the partition's clock tree and builds its clock tree against views of the routed partition, whose clock tree the ECO leaves alone, because the views taken after the clock tree gave 40 to 70 ps more insertion delay than the routed partition's. The top's sign-off reads the partition's views from ``build/sfe_partition/views/``, as ``sfe_partition.lef`` and ``sfe_partition_slow.lib``, ``sfe_partition_typical.lib`` and ``sfe_partition_fast.lib``. The SRAM macro ``fakeram_256x128`` comes from the kit as an abstract alone, with a LEF, a typical Liberty view and a model but no layout. The GDS therefore has no layout inside the 40 SRAM cells, and the chip must put a memory of the same outline and pins in each. The SRAM timing and power figures rest on that typical-only view and are estimates.
 
 Pins
 ----

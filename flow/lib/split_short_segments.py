@@ -83,6 +83,9 @@ def path_text(modifiers, chain):
 
 
 def rewrite(layer, body):
+    # a patch stands as a path of its own, with one point and its rectangle
+    if "RECT" in body:
+        return None
     modifiers = []
     while body.startswith("TAPER"):
         modifiers.append("TAPER")

@@ -3,7 +3,14 @@ set folder $::env(ECO_DIR)
 
 exec python3 $project/flow/lib/split_short_segments.py $folder/8_swap.def $folder/sfe_partition.def >@ stdout 2>@ stderr
 
-# the layout file finds its LEFs relative to the DEF's folder, which is the ECO's
+# the layout file finds its LEFs relative to the DEF's folder, so it is written beside the DEF
+exec $::env(PYTHON_EXE) $::env(UTILS_DIR)/generate_klayout_tech.py \
+  --template $::env(KLAYOUT_TECH_FILE) \
+  --output $folder/klayout.lyt \
+  --lef-files $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
+  --reference-dir $folder \
+  --map-files {*}[glob -nocomplain $::env(PLATFORM_DIR)/*map] >@ stdout 2>@ stderr
+
 exec klayout -zz -rd design_name=$::env(DESIGN_NAME) \
   -rd in_def=$folder/sfe_partition.def \
   -rd in_files=$::env(GDS_FILES) \
