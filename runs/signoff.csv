@@ -1,0 +1,31 @@
+name,figure,value
+sfe_partition,bench_cycles,6565
+sfe_partition,bench_drain_wait_cycles,254
+sfe_partition,bench_egress_copies_per_cycle,4
+sfe_partition,bench_even_event_cycles,8
+sfe_partition,bench_even_event_cycles_draining,8
+sfe_partition,bench_events_before_stall,17
+sfe_partition,bench_idle_latency_cycles,21
+sfe_partition,bench_north_backlog_copies_per_cycle,4
+sfe_partition,bench_one_bank_pair_cycles,33
+sfe_partition,bench_one_bank_pair_cycles_draining,33
+sfe_partition,bench_power_from_ns,1178.61
+sfe_partition,bench_power_to_ns,1414.79
+sfe_partition,bench_reset_first_copy_cycles,322
+sfe_partition,bench_ring_fill_cycles,275
+sfe_partition,bench_stalled_port_ingress_rate,1
+sfe_partition,bench_stalled_ring_delivered,51
+sfe_partition,bench_steady_from_ns,1542.77
+sfe_partition,bench_steady_to_ns,3469.94
+sfe_partition,cell_area_um2,5253.39
+sfe_partition,core_area_um2,21006.4
+sfe_partition,die_area_um2,21338.4
+sfe_partition,excepted_endpoints,0
+sfe_partition,exceptions,3
+sfe_partition,hold_slack_ns,0.004816
+sfe_partition,period_ns,0.941176
+sfe_partition,power_mw,30.5216
+sfe_partition,setup_slack_ns,0.010185
+sfe_partition,synth_cells,25737
+sfe_partition,timed_endpoints,43031
+sfe_partition,wire_length_um,248034
