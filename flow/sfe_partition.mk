@@ -89,11 +89,19 @@ partition-eco: partition-final
 
 # drivers of nets over the slew limit take the SLVT flavour, which changes no wire
 partition-swap: partition-eco
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/swap.tcl RUN_LOG_NAME_STEM=8_swap
+	@if ! $(PARTITION_STAGE) check $(PARTITION_WORK)/stages swap eco $(PARTITION_CONFIG) 'ECO_*' '$(PARTITION_SETTINGS)' \
+		flow/sfe_partition/swap.tcl; then \
+		$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/swap.tcl RUN_LOG_NAME_STEM=8_swap && \
+		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages swap; \
+	fi
 
 # the layout is streamed again from a DEF in which folded end segments stand as wires of their own
 partition-stream: partition-swap
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/stream.tcl RUN_LOG_NAME_STEM=8_stream
+	@if ! $(PARTITION_STAGE) check $(PARTITION_WORK)/stages stream swap $(PARTITION_CONFIG) 'GDS_*' '$(PARTITION_SETTINGS)' \
+		flow/sfe_partition/stream.tcl flow/lib/split_short_segments.py; then \
+		$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
+		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages stream; \
+	fi
 
 # one session a corner, because with several corners loaded every view gets the slow clock-to-output
 # arguments are the source stage, its folder and the folder of the views

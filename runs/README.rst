@@ -22,6 +22,8 @@ P6   partition  detailed route, 8 threads  -8.7      -8.7      -7.4             
 P7   partition  ECO keeping the wires      +7.2      0         +4.8                n/a       see P7     sign-off: routing, drc, lvs fail
 T4   top        placement, early views     +18.1     0         -0.4, ideal clock   n/a       n/a        scan inputs at the shift period
 T5   top        clock tree, routed views   +0.4      0         2,370 hold buffers  n/a       n/a        see record T5
+P8   partition  ECO, written before RCX    +7.2      0         +4.8                n/a       n/a        291 cells added, 12 resized
+P9   partition  sign-off of P8             +10.2     0         +4.8                n/a       0          SIGNOFF PASS, 29 checks
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -119,4 +121,34 @@ T4 and T5, top placement and clock tree
 The flow's functional SDC had timed the top's scan inputs at the core period, and repair chased a 163 ps miss from ``scan_in[35]`` across the die to ``partition7/scan_in[3]``, which only shifts at 10 ns. The flow now gives those inputs ten cycles for setup. T4 placed the top against views of the partition after its clock tree and met setup by 18.1 ps, on the reset synchronizer's path from the west end to the east end.
 
 The views written after the partition's clock tree gave 368 to 409 ps of insertion delay at SS, against 300 to 337 ps from the routed partition. The top's clock tree is therefore built against views of the routed partition (T5). It met setup after repair with 2,370 hold buffers. With the clock entering at the west end of an 834 um spine, the top's registers are clocked 829 to 1,213 ps after the clock pin at SS and the partitions' clock pins 706 to 779 ps, so their registers lie near 1,006 to 1,116 ps. The spread among the top's own registers costs hold on the port paths, whose budgets count from the mean arrival.
+
+P8 and P9, the closing ECO and the partition's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second ECO that routed every signal net again gave the same min-area faults, and sign-off named the cause::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO now writes its database, DEF and netlist before extraction and reroutes only the nets it touched. Written that way, the DEF holds each routed segment as a path of its own, so the stream converter met no folded end segment. The ECO's process had also grown to 36 GB at its end and was killed once by the kernel with the top's router beside it. It no longer runs the router's marker check or writes a GDS, which the stream stage writes. The flavour swap (``flow/sfe_partition/swap.tcl``) found no net over the slew limit in P8, so ``8_swap.odb`` equals ``7_eco.odb``.
+
+P8 added 291 cells (288 hold buffers and three scan-output buffers), resized 12 and rerouted the 605 nets they touched, with no router violation. Its whole sign-off (``signoff run signoff/sfe_partition.toml --record``) passes every check:
+
+=====================================  ===============  ==============
+Figure                                 Limit            P9
+=====================================  ===============  ==============
+setup slack, SS, every mode            0 or more        +10.2 ps
+hold slack, FF, every mode             0 or more        +4.8 ps
+static IR drop from the M7 pins        0.6%             0.438% (3.07 mV)
+power on the power virus               reported         30.5 mW
+SRAM power                             20 to 21 mW      20.22 mW
+utilization                            reported         58.8%
+placed cells                           44,000           34,341
+clock latency and skew, SS             reported         290 ps, 64 ps
+DRC, LVS, routing                      clean            clean
+mutants                                bars             96.7%, control 100%
+=====================================  ===============  ==============
+
+The figures are recorded in ``runs/signoff.csv``.
+
+The partition's mutant draw left one survivor that a port can reach: in ``sfe_drop_counters.sv`` consumer 1's ``serve`` compared ``update_consumer`` with 0. No run of the partition's bench tells consumer 1's counter update from consumer 0's, so the mutant lives. The draw passes the bar (96.7% overall, 100% in control logic), but it still needs a better test, which has not been written.
 

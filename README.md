@@ -2,43 +2,46 @@
 
 The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a market-data network interface card. It takes normalized 128-bit events on one AXI4-Stream port and delivers a copy of each event to every consumer subscribed to its instrument, on four 128-bit AXI4-Stream egress ports. It is built in ASAP7 at 1.0625 GHz (941.176 ps at SS, 0.63 V, 100 C) as eight copies of one hardened partition (`sfe_partition`, 32 consumers and five 256x128 SRAMs each) under a top level that decodes in-band configuration, broadcasts events over a credit-controlled bus, merges the partitions onto the egress ports and holds the test access port.
 
-![The placed partition: four ring banks and the bitmap SRAM against the north edge, logic in the centre and two channels, pins on the south edge](runs/sfe_partition_placed.png)
+![The routed partition: four ring banks and the bitmap SRAM against the north edge, logic in the centre and two channels, pins on the south edge](runs/sfe_partition_routed.png)
 
-The design is not signed off. The status below is that of the commit that holds this file.
+The partition is signed off (SIGNOFF PASS). The top is not. The status below is that of the commit that holds this file.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on slack, electrical and record (24 checks pass); top: no whole run yet | P5, T3 in `runs/` |
-| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition routed: -8.7 ps, one endpoint; top placed: +82.5 ps | P5, T3 |
-| Hold at FF, 8 ps uncertainty | met in every mode | partition routed: -4.9 ps, four scan-in endpoints | P5 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: TOP_VERDICT | P9, T7 in `runs/` |
+| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: TOP_SETUP | P9, T7 |
+| Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: TOP_HOLD | P9, T7 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
-| Partition utilization | 54% | 54.1% at placement, 58.7% after the clock tree and hold repair | P1, P5 |
-| Top channels | at most 12 um | 6.48 um | T3, `make top-check` |
-| SLVT share | at most 35% per level | partition 6.7%, top 2.5% | P4, T3, `make slvt` |
-| Static IR drop inside a partition | 0.6% at power-virus power | 0.44% (3.07 mV) | P5 |
-| Combined IR drop | 3% at 1.25 times power-virus power | not measured: no whole run of the top | |
-| SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW, total 30.5 mW | P5 |
+| Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P9 |
+| Top channels | at most 12 um | 6.48 um | T4, `make top-check` |
+| SLVT share | at most 35% per level | SLVT_SHARE | `make slvt` |
+| Static IR drop inside a partition | 0.6% at power-virus power | 0.438% (3.07 mV) | P9 |
+| Combined IR drop | 3% at 1.25 times power-virus power | IR_MAP | `make ir-map` |
+| SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW, total 30.5 mW | P9 |
 | Egress throughput | 4 copies per cycle | 4.00 | `+test=workload` |
 | Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | `+test=throughput` |
 | Port to first bank write | at most 7 cycles | 7 by the pipeline's registers; the bench does not measure it | `doc/integration.rst` |
-| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists, with a fault found in every partition | G1 in `runs/` |
-| Scan shift | every chain | 4 partition chains and 36 top chains flushed | `make scan-flush` |
-| Partition size | about 22,000 cells | 23,934 after synthesis, 34,050 placed (6,943 hold buffers) | P1, P5 |
-| Top size | about 16,000 cells of its own | 21,074 after synthesis, 28,466 placed | T2, T3 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, for two draws | `.ci/run` |
-
+| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists, with a fault found in every partition | P9 (gatesim) |
+| Scan shift | every chain | SCAN_FLUSH | `make scan-flush` |
+| Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P9 |
+| Top size | about 16,000 cells of its own | TOP_CELLS | T7 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, for two draws; 96.7% at the partition | `.ci/run`, P9 |
 
 ## Status
 
 The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes (three lanes gave a larger ring engine). The bench passes all nine runs at both levels, the partition's gate-level runs pass on its synthesized and routed netlists, and the mutant and coverage bars are met.
 
-The partition is routed with no router violations and has a GDS, a LEF and a Liberty view per corner. Its whole sign-off run passes 24 checks, including equivalence, DRC, LVS, the power grid, IR drop and power, and fails on a setup miss of 8.7 ps, a hold miss of 4.9 ps and one scan output without a buffer. These are to be closed by a scripted ECO on the routed database. The top is placed from an early abstract of the partition and meets setup at placement. Its clock tree, routing, GDS and whole sign-off run are still open, and with them the flat timing across the levels and the combined IR map. Every open item is listed in `signoff/pending`.
+The partition is routed, closed by a scripted ECO on its routed database and signed off: its whole sign-off run passes every check, among them equivalence, DRC, LVS, routing, the power grid, IR drop, power, slack in every mode and corner, gate-level simulation and mutants. TOP_STATUS Every open item is listed in `signoff/pending`.
 
 Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, whose depths follow from their loops. Both are below the ceilings of the specification's limits.
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share and the floorplan checks.
+
+## RTL freeze
+
+The RTL is frozen at commit `93e495f`, its last change, after the first full pass of both levels to GDS and sign-off. None of that pass's runs called for an RTL change: the partition closed by ECO, and the top's open items lie in its power grid, clock tree and routing. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 ## Building
 
