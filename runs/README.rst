@@ -22,6 +22,8 @@ P6   partition  detailed route, 8 threads  -8.7      -8.7      -7.4             
 P7   partition  ECO keeping the wires      +7.2      0         +4.8                n/a       see P7     sign-off: routing, drc, lvs fail
 T4   top        placement, early views     +18.1     0         -0.4, ideal clock   n/a       n/a        scan inputs at the shift period
 T5   top        clock tree, routed views   +0.4      0         2,370 hold buffers  n/a       n/a        see record T5
+T6   top        detailed route, to GDS     +10.2     0         see T7              0         124        35,122 cells of its own
+T7   top        sign-off of T6             -6.8      -6.8      -30.6 at FF         n/a       see T7     SIGNOFF FAIL
 P8   partition  ECO, written before RCX    +7.2      0         +4.8                n/a       n/a        291 cells added, 12 resized
 P9   partition  sign-off of P8             +10.2     0         +4.8                n/a       0          SIGNOFF PASS, 29 checks
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
@@ -151,4 +153,30 @@ mutants                                bars             96.7%, control 100%
 The figures are recorded in ``runs/signoff.csv``.
 
 The partition's mutant draw left one survivor that a port can reach: in ``sfe_drop_counters.sv`` consumer 1's ``serve`` compared ``update_consumer`` with 0. No run of the partition's bench tells consumer 1's counter update from consumer 0's, so the mutant lives. The draw passes the bar (96.7% overall, 100% in control logic), but it still needs a better test, which has not been written.
+
+T6, top route and GDS
+~~~~~~~~~~~~~~~~~~~~~
+
+Global routing of the top had no overflow, with M2 at 39.6% and M4 at 31.8% of their tracks, and its repair left setup at +0.8 ps and one hold endpoint at -45.8 ps (``m_axis1_tready`` to ``egress1.extra_valid``), whose register is clocked about 130 ps after the mean arrival that the port budget counts from. Detailed routing ran all 64 iterations in 2 hours 47 minutes at eight threads and stopped at 124 violations, every one of them on M5 between a signal and a supply::
+
+    [INFO DRT-0199]   Number of violations = 18437.
+    [INFO DRT-0199]   Number of violations = 3278.
+    [INFO DRT-0199]   Number of violations = 236.
+    [INFO DRT-0199]   Number of violations = 127.
+    ...
+    [INFO DRT-0199]   Number of violations = 124.
+    63 Short, 41 Metal Spacing, 20 Lef58EolKeepOut, all on M5 against VDD or VSS
+
+They lie at the spine's edges (y = 104.86 um and 159.64 to 159.74 um), where the spine's vertical M5 straps reach the partitions' M5 pins, so a pin under a strap has no free track. The straps have to stop short of the partitions' pin columns or leave those columns free, which is a change to ``flow/sfe/pdn.tcl`` and a new top run from the floorplan. The flow's final timing gave +10.2 ps of setup. The top holds 35,122 cells of its own (2.5% SLVT).
+
+T7, the top's first whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sfe.toml --record`` on T6 with the partition's views from P8 fails, and each failure is listed in ``signoff/pending``. Equivalence, the RTL comparison, the bench, coverage, mutants, the grid, macros, corners, parasitics, constraints and exceptions pass. The failures fall into five groups:
+
+* The M5 faults of T6 appear as router shorts and spacing faults and as two LVS shorts that join bus-stage outputs to VDD and VSS.
+* Setup misses by 6.8 ps on one ingress input, and hold by up to 22.5 ps at SS and 30.6 ps at FF on 27 endpoints. The worst at FF is an egress ready input to a skid register clocked well after the mean arrival, and the worst at SS a partition's BIST status into the bus stage. The port registers' skew is 74 ps against 47 ps. The top's clock tree, rooted at the west end, spreads its registers over about 380 ps at SS, which the next run must narrow.
+* 284 pins exceed the 320 ps slew limit at SS, and 8 clock pins of the reset block reach 278 ps at TT, because the flow does no repair after detailed routing.
+* The SDC times the TAP's ports against ``tck`` itself and not its mean arrival, 63 crossings in the top's functional and BIST modes have no ``[[crossing]]`` entry, and the constant ``tuser[7:6]`` bits of the egress ports are not listed under ``[[allow]]``.
+* The gate runs of the routed top stop at 3 ns on partition 5's ``credit_bound`` assertion, while those of the synthesized top pass. The cause has not been found.
 

@@ -11,12 +11,12 @@ The partition is signed off (SIGNOFF PASS). The top is not. The status below is 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: TOP_VERDICT | P9, T7 in `runs/` |
-| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: TOP_SETUP | P9, T7 |
-| Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: TOP_HOLD | P9, T7 |
+| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: -6.8 ps, one ingress endpoint | P9, T7 |
+| Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: -22.5 ps at SS and -30.6 ps at FF, 27 endpoints | P9, T7 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
 | Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P9 |
 | Top channels | at most 12 um | 6.48 um | T4, `make top-check` |
-| SLVT share | at most 35% per level | SLVT_SHARE | `make slvt` |
+| SLVT share | at most 35% per level | partition 6.7%, top 2.5% | `make slvt`, P9, T6 |
 | Static IR drop inside a partition | 0.6% at power-virus power | 0.438% (3.07 mV) | P9 |
 | Combined IR drop | 3% at 1.25 times power-virus power | IR_MAP | `make ir-map` |
 | SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW, total 30.5 mW | P9 |
@@ -24,16 +24,16 @@ The partition is signed off (SIGNOFF PASS). The top is not. The status below is 
 | Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | `+test=throughput` |
 | Port to first bank write | at most 7 cycles | 7 by the pipeline's registers; the bench does not measure it | `doc/integration.rst` |
 | BIST on the final netlist | passes | passes on the synthesized and routed partition netlists, with a fault found in every partition | P9 (gatesim) |
-| Scan shift | every chain | SCAN_FLUSH | `make scan-flush` |
+| Scan shift | every chain | 4 partition chains and 36 top chains flushed on the final netlists | `make scan-flush` |
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P9 |
-| Top size | about 16,000 cells of its own | TOP_CELLS | T7 |
+| Top size | about 16,000 cells of its own | 21,074 after synthesis, 35,122 routed | T7 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, for two draws; 96.7% at the partition | `.ci/run`, P9 |
 
 ## Status
 
 The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes (three lanes gave a larger ring engine). The bench passes all nine runs at both levels, the partition's gate-level runs pass on its synthesized and routed netlists, and the mutant and coverage bars are met.
 
-The partition is routed, closed by a scripted ECO on its routed database and signed off: its whole sign-off run passes every check, among them equivalence, DRC, LVS, routing, the power grid, IR drop, power, slack in every mode and corner, gate-level simulation and mutants. TOP_STATUS Every open item is listed in `signoff/pending`.
+The partition is routed, closed by a scripted ECO on its routed database and signed off: its whole sign-off run passes every check, among them equivalence, DRC, LVS, routing, the power grid, IR drop, power, slack in every mode and corner, gate-level simulation and mutants. The top is placed, clock-tree built and routed to GDS against views of the partition, with the eight partitions merged into its layout (T6). Its first whole sign-off run (T7) fails. Its spine M5 straps cover some partition pins, which leaves 124 M5 shorts and spacing faults. It misses setup by 6.8 ps and hold by up to 30.6 ps, mostly where its clock tree, rooted at the west end of an 834 um spine, spreads the port registers over more than the port skew allows. It also has slew faults after routing, TAP port delays set against the wrong reference, unlisted crossings and constant outputs, and gate runs of the routed netlist that stop on an assertion. The next top run starts from a grid that keeps the straps off the partition pins and a tree that narrows the spread. Every open item is listed in `signoff/pending`.
 
 Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, whose depths follow from their loops. Both are below the ceilings of the specification's limits.
 
