@@ -7,7 +7,7 @@ synth = "build/sfe/flow/results/asap7/sfe/base/1_synth.v"
 odb = "build/sfe/flow/results/asap7/sfe/base/6_final.odb"
 gds = "build/sfe/flow/results/asap7/sfe/base/6_final.gds"
 
-# the power view keeps the kit's timing and drops its per-edge power, and [power] adds 4 mW per instance
+# the power view keeps the kit's timing and drops its per-edge power, and each partition's own run adds 4 mW per instance
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
@@ -35,7 +35,6 @@ sdc = ["constraints/sfe_bist.sdc"]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-macro_mw.fakeram_256x128 = 4.0
 
 # test access port: the tester launches tms and tdi on the falling edge of tck
 [[timing.port]]

@@ -10,7 +10,7 @@ The partition is signed off (SIGNOFF PASS). The top is not. The status below is 
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: TOP_VERDICT | P9, T7 in `runs/` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF FAIL, 15 checks pass | P9, T7 in `runs/` |
 | Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: -6.8 ps, one ingress endpoint | P9, T7 |
 | Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: -22.5 ps at SS and -30.6 ps at FF, 27 endpoints | P9, T7 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
@@ -26,7 +26,7 @@ The partition is signed off (SIGNOFF PASS). The top is not. The status below is 
 | BIST on the final netlist | passes | passes on the synthesized and routed partition netlists, with a fault found in every partition | P9 (gatesim) |
 | Scan shift | every chain | 4 partition chains and 36 top chains flushed on the final netlists | `make scan-flush` |
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P9 |
-| Top size | about 16,000 cells of its own | 21,074 after synthesis, 35,122 routed | T7 |
+| Top size | about 16,000 cells of its own | 24,355 after synthesis, 35,122 routed; 214,163 logic cells over both levels | T7 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, for two draws; 96.7% at the partition | `.ci/run`, P9 |
 
 ## Status
