@@ -179,4 +179,10 @@ T7, the top's first whole sign-off
 * 284 pins exceed the 320 ps slew limit at SS, and 8 clock pins of the reset block reach 278 ps at TT, because the flow does no repair after detailed routing.
 * The SDC times the TAP's ports against ``tck`` itself and not its mean arrival, 63 crossings in the top's functional and BIST modes have no ``[[crossing]]`` entry, and the constant ``tuser[7:6]`` bits of the egress ports are not listed under ``[[allow]]``.
 * The gate runs of the routed top stop at 3 ns on partition 5's ``credit_bound`` assertion, while those of the synthesized top pass. The cause has not been found.
+* The DRC deck adds 57,418 V6 spacing faults in the grid's M5 to M8 via stacks and 832 M6 width faults at the east end, which the router does not see.
+* Power and IR stopped on a configuration error. The top's ``[power]`` added 4 mW to each ``fakeram_256x128``, which is a macro of the partitions and not of the top's layout. The entry is removed, since each partition's own run carries its SRAMs' power.
+
+Power and IR were run again alone after that change (``signoff run signoff/sfe.toml --only power,ir``). Power passes at 250.7 mW, with each partition counted at the 30.52 mW of P9. The top's static drop on VDD is 1.85% (12.9 mV) at the spine near (275.6, 149.85) um, against its 1.8% share, so IR fails. The combined tile map (``make ir-map``, ``runs/ir_tile_map.txt``) adds the partition's drop to the top's and scales it to 1.25 times the power: 19.96 mV (2.85%) on VDD and 15.46 mV (2.21%) on VSS against 3%. It takes the ring-fill window alone, not each instance's higher activity of the two windows.
+
+Flat timing across both levels (``make flat-timing``, ``runs/flat_timing.txt``) on the netlists and parasitics of P9 and T7 meets setup with +10.2 ps at SS and misses hold by 19.0 ps at SS and 34.2 ps at FF in every mode. The scan flush passes all 36 chains of the top and the 4 of the partition on the final netlists (``runs/scan_flush.txt``).
 

@@ -18,7 +18,7 @@ The partition is signed off (SIGNOFF PASS). The top is not. The status below is 
 | Top channels | at most 12 um | 6.48 um | T4, `make top-check` |
 | SLVT share | at most 35% per level | partition 6.7%, top 2.5% | `make slvt`, P9, T6 |
 | Static IR drop inside a partition | 0.6% at power-virus power | 0.438% (3.07 mV) | P9 |
-| Combined IR drop | 3% at 1.25 times power-virus power | IR_MAP | `make ir-map` |
+| Combined IR drop | 3% at 1.25 times power-virus power | 2.85% on VDD and 2.21% on VSS, from the ring-fill window alone; the top alone drops 1.85% against its 1.8% share | `make ir-map`, T7 | `make ir-map` |
 | SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW, total 30.5 mW | P9 |
 | Egress throughput | 4 copies per cycle | 4.00 | `+test=workload` |
 | Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | `+test=throughput` |
