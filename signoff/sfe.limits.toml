@@ -57,3 +57,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_egress_copies_per_cycle"
 min = 3.99
+
+# outline at RTL freeze: four partition columns, 6.48 um channels and a 55.08 um spine, 834.192 x 264.6 um
+[[goal]]
+figure = "die_area_um2"
+min = 214000
+max = 221500

@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.028]
 figure = "macro_power_mw"
 min = 19.99
 max = 21.0
+
+# outline at 54% utilization after placement: 203.688 x 104.76 um
+[[goal]]
+figure = "die_area_um2"
+min = 20700
+max = 21400
