@@ -61,10 +61,11 @@ set_false_path -hold -from [get_ports rst_n]
 # tdo leaves on the falling edge and is sampled on the next rising edge, so half of that 20 ns window
 # goes to the board and tester and half to the clock tree and output path inside.
 
-set_input_delay -clock tck -max 24000 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 20000 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 10000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set tap_outside [at_mean_arrival tck]
+set_input_delay {*}$tap_outside -max 24000 [get_ports {tms tdi}]
+set_input_delay {*}$tap_outside -min 20000 [get_ports {tms tdi}]
+set_output_delay {*}$tap_outside -max 10000 [get_ports tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 set_input_delay -clock tck 0 [get_ports trst_n]
 # trst_n clears the TAP asynchronously and is released while tms is high, which keeps the TAP in its reset state.

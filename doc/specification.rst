@@ -150,7 +150,65 @@ buffers, clock tree, hold and repair                                            
 total                                                              6,500                22,000
 =================================================================  ===================  ===============
 
-The figures above are estimates from the plan. The cell and register counts measured at the first synthesis of each level are given in the run table.
+The figures above are estimates from the plan, which gives the top 16,000 cells of its own without a split by unit.
+
+A level's placed cell count is every standard cell other than taps, row end caps, fill and decap, with the SRAMs and the partitions counted apart. ``make cell-breakdown`` sorts the cells of each level into the classes below by the instance names that the flow's commands give them, and stops with a failure on any cell that fits no class.
+
+=====================  ==========================================================================================================
+Class                  Cells
+=====================  ==========================================================================================================
+logic                  combinational cells from synthesis
+scan flip-flops        flip-flops that the floorplan step swaps for scan flip-flops
+other registers        flip-flops outside the chains (the reset synchronizers and the TAP), and every flip-flop before the swap
+clock gates            ``ICG`` cells behind ``sfe_clock_gate``
+clock buffers          buffers of the clock tree and the copies of its inverters (``clkbuf_``, ``delaybuf_``)
+clock dummy loads      cells that the tree builder adds to balance its branches (``clkload``)
+hold buffers           buffers from hold repair (``hold``, ``eco_hold_``)
+repair buffers         buffers from slew, capacitance, wire length and setup repair (``place``, ``wire``, ``load_slew``, ``rebuffer``)
+port buffers           ``input`` and ``output`` buffers at the ports, and the partition's scan output buffers
+tie cells              tie cells, one for each constant load after ``repair_tie_fanout``
+=====================  ==========================================================================================================
+
+The partition figures below are from the database signed off in P9 and the top's from the routed database of T6 that T7 signed off. The synthesized columns are the netlists that those databases were built from.
+
+=====================  ====================  =============  ================  =======
+Class                  Partition, synthesis  Partition, P9  Top, synthesis    Top, T7
+=====================  ====================  =============  ================  =======
+logic                  18,937                17,101         13,815            12,424
+scan flip-flops        0                     6,713          0                 10,384
+other registers        6,713                 0              10,465            81
+clock gates            86                    86             73                73
+clock buffers          0                     955            0                 1,803
+clock dummy loads      0                     339            0                 819
+hold buffers           0                     7,617          0                 3,162
+repair buffers         0                     1,244          0                 5,615
+port buffers           0                     286            0                 707
+tie cells              1                     0              2                 54
+placed cells           25,737                34,341         24,355            35,122
+planned                22,000                22,000         16,000            16,000
+difference             +3,737                +12,341        +8,355            +19,122
+taps and row end caps  0                     2,632          0                 3,770
+fill and decap         0                     49,679         0                 135,774
+=====================  ====================  =============  ================  =======
+
+The partition is 12,341 cells over its plan. Its registers came close to the planned 6,500, at 6,713. Its logic did not. Synthesis gave 18,937 combinational cells and 86 clock gates against about 11,000 in the plan, and the floorplan step's buffer removal brought them to 17,187, which is 6,187 over. Most of it is in the ring engine (replication, crossbar, ring pointers, drop counters, drain and output queue), which came to 17,533 generic cells in the trial synthesis of P1 against 11,000 cells planned for those units. The flow added 10,441 cells against the 4,500 planned, which is 5,941 over. Hold buffers are most of them. The clock tree brought 6,943 of them (P3), global routing 386 more (P4) and the ECO 288 (P8). The clock tree's 1,294 cells, 1,244 repair buffers and 286 port buffers make up the rest.
+
+The top is 19,122 cells over its plan. Synthesis alone gave 24,355 cells, of which 10,465 are registers. They are the egress pipelines and output buffers (4,661), the mergers (4,396), the bus stages (643), the ingress (597) and the TAP, bus issue and reset (168), each buffer as deep as its loop. The flow removed 1,393 cells that synthesis wrote, 1,390 of them buffers, and added 12,160. Repair buffers are the largest share at 5,615, from slew, capacitance and wire length repair along the 834 um spine (4,776 at placement and 839 after the clock tree and global routing). The clock tree takes 2,622 cells, 819 of them dummy loads, and there are 3,162 hold buffers (2,370 with the clock tree in T5 and 792 at global routing). Of the 707 port buffers, 551 drive outputs, most of them on the four 139-bit egress ports, and the 54 tie cells are one for each constant load.
+
+``make cell-breakdown`` also traces each hold buffer forward through logic and further hold buffers to the inputs that it feeds.
+
+=====================  =============  =======
+Hold buffers feeding   Partition, P9  Top, T7
+=====================  =============  =======
+scan inputs alone      3,705          257
+SRAM inputs alone      2,056          0
+data inputs alone      1,293          2,876
+a partition input      0              1
+several kinds          563            27
+not traced             0              1
+=====================  =============  =======
+
+In the partition, 3,705 hold buffers feed scan inputs alone. A shift path runs from one flip-flop's output straight to its neighbour's scan input with no logic on it, so the clock skew between the two, the 8 ps hold uncertainty and the derates all fall on the wire. Another 2,056 feed SRAM inputs, which the BIST mux alone cannot hold for the SRAM's 50 ps hold time. By unit, 675 end at the port registers in the partition's top module, mostly at the data inputs of the 128 bits of ``bus_data_q``, whose budgets count from the mean clock arrival. At the top, hold buffers end mostly at the ingress registers (1,476), which take the ingress ports, and at the mergers (1,240), which take the partitions' drain outputs. The tree spreads the top's registers over 829 to 1,213 ps after the clock pin at SS, while the port budgets count from the mean arrival and the partitions' registers are clocked near 1,006 to 1,116 ps (T5), so the late registers need delay on those paths. The egress (316) and the bus stages (88) take the rest.
 
 Throughput and latency
 ----------------------
@@ -224,16 +282,29 @@ Power virus
 
 The power virus is an event every cycle, every instrument subscribed by every consumer, random payloads and egress never stalled. Its run has two windows.
 
-==============  ========================================  ==================  ==========================  ==================  ==================
+==============  ========================================  ==================  ==========================  ==================  ================================
 Window          Span                                      Partition writes    Broadcast bus               Egress              Used for
-==============  ========================================  ==================  ==========================  ==================  ==================
-ring fill       from the bitmaps loaded to full rings     4 copies a cycle    one event in 8 cycles       nearly idle         power and IR
-steady state    after the rings are full                  0.5 copies a cycle  about one event a cycle     4 copies a cycle    egress throughput
-==============  ========================================  ==================  ==========================  ==================  ==================
+==============  ========================================  ==================  ==========================  ==================  ================================
+ring fill       from the bitmaps loaded to full rings     4 copies a cycle    one event in 8 cycles       nearly idle         combined IR tile map
+steady state    after the rings are full                  0.5 copies a cycle  about one event a cycle     4 copies a cycle    power, IR, egress throughput
+==============  ========================================  ==================  ==========================  ==================  ================================
 
-A partition's rings hold 1,024 copies, and with four lanes the ring fill lasts about 256 cycles. It drives the lanes, crossbar and bank registers, which sit under the densest straps, at their full rate, while the steady state drives them at an eighth of it. Once the rings are full a copy to a full ring is dropped in the cycle it is picked, so the bus and the egress pipelines in the spine are busy only in the steady state.
+A partition's rings hold 1,024 copies, and with four lanes the ring fill lasts about 256 cycles. Once the rings are full a copy to a full ring is dropped without taking a lane, so the window takes a new event every cycle.
 
-The IR check at sign-off uses the ring-fill window at both levels. The project's own combined IR tile map takes each instance's higher activity of the two windows, so the spine's bus and egress count at their steady-state activity, next to the keep-out where bumps are missing. The map reports the worst drop per 20 um tile on each rail, with both levels' drops added and scaled to 1.25 times power-virus power, against 3%.
+Each level takes the activity for its power and IR checks from the window that gives it the higher power, which is the steady state at both levels. At the top the broadcast bus then carries an event and egress four copies in every cycle. A partition writes fewer copies in the steady state, but its bitmap SRAM is read and its window loads a new payload in every cycle, where the ring fill does so in every eighth cycle, and its drop counters count every dropped copy. Even the replication stage and the crossbar, under the densest straps, draw more in the steady state (1.67 mW and 1.14 mW, against 0.99 mW and 0.76 mW in the ring fill). The power check gave these figures on the partition's database of P9 and the top's database of T7.
+
+=========  ============  =========  =================================================
+Level      Window        Power      Note
+=========  ============  =========  =================================================
+partition  ring fill     30.52 mW
+partition  steady state  40.65 mW   used by sign-off
+top        ring fill     331.7 mW   6.5 mW in the top's own cells
+top        steady state  354.4 mW   29.2 mW in the top's own cells, used by sign-off
+=========  ============  =========  =================================================
+
+The top counts each partition at the power of the partition's own sign-off run, here its steady-state 40.65 mW in both windows.
+
+The project's own combined IR tile map reads each level's static voltages from both windows and takes each instance's higher drop of the two, so a cell that draws more in the ring fill still counts at that drop. On P9 and T7 the ring fill gave the higher drop at 3,676 of the partition's 86,657 cells on VDD and at none of the top's. The map reports the worst drop per 20 um tile on each rail, with both levels' drops added and scaled to 1.25 times power-virus power, against 3%. It fails when either window's voltages are missing or when the two windows hold different cells.
 
 Timing budgets
 --------------

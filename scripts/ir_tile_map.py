@@ -9,6 +9,7 @@ import sys
 import zlib
 
 rails = {"VDD": "power", "VSS": "ground"}
+windows = ["ring fill", "steady state"]
 
 
 class InputError(Exception):
@@ -37,10 +38,10 @@ def read_def(path):
 def read_voltages(path, rail, supply):
     if not os.path.exists(path):
         raise InputError("%s is missing" % path)
-    drops = []
+    drops = {}
     with open(path) as source:
         reader = csv.DictReader(source)
-        needed = {"Instance", "X location", "Y location", "Voltage"}
+        needed = {"Instance", "Terminal", "X location", "Y location", "Voltage"}
         if not reader.fieldnames or not needed <= set(reader.fieldnames):
             raise InputError("%s lacks the columns %s" % (path, ", ".join(sorted(needed))))
         for number, row in enumerate(reader, start=2):
@@ -55,18 +56,39 @@ def read_voltages(path, rail, supply):
             if not all(math.isfinite(value) for value in (x, y, volts)):
                 raise InputError("%s line %d is not finite" % (path, number))
             drop = supply - volts if rails[rail] == "power" else volts
-            drops.append((x, y, drop, row["Instance"].replace("\\", "")))
+            drops[(row["Instance"].replace("\\", ""), row["Terminal"])] = (x, y, drop)
     if not drops:
         raise InputError("%s holds no instance voltages" % path)
     return drops
 
 
+def higher_drops(folders, rail, supply):
+    # each instance at the higher drop of the two windows, which must come from one layout
+    paths = [os.path.join(folder, rail + ".voltage.csv") for folder in folders]
+    first, second = (read_voltages(path, rail, supply) for path in paths)
+    unmatched = sorted(set(first) ^ set(second))
+    if unmatched:
+        raise InputError("%s and %s hold different instances (%d, first %s), so they come from different layouts" % (
+            paths[0], paths[1], len(unmatched), "/".join(unmatched[0])))
+    drops = []
+    higher = 0
+    for key, (x, y, drop) in first.items():
+        other = second[key]
+        if abs(other[0] - x) > 0.001 or abs(other[1] - y) > 0.001:
+            raise InputError("%s and %s place %s apart, so they come from different layouts" % (
+                paths[0], paths[1], "/".join(key)))
+        window = 0 if drop >= other[2] else 1
+        higher += window
+        drops.append((x, y, max(drop, other[2]), key[0], window))
+    return drops, higher
+
+
 def tile_map(drops, box, tile):
     tiles = {}
-    for x, y, drop, instance in drops:
+    for x, y, drop, instance, window in drops:
         key = (int((x - box[0]) // tile), int((y - box[1]) // tile))
         if key not in tiles or drop > tiles[key][0]:
-            tiles[key] = (drop, instance)
+            tiles[key] = (drop, instance, window)
     return tiles
 
 
@@ -112,9 +134,10 @@ def write_png(path, pixels):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--partition-ir", required=True, help="folder with VDD.voltage.csv and VSS.voltage.csv")
+    parser.add_argument("--partition-ir", required=True, nargs=2, metavar=("FILL", "STEADY"),
+                        help="folders with VDD.voltage.csv and VSS.voltage.csv from the ring-fill and steady-state windows")
     parser.add_argument("--partition-def", required=True)
-    parser.add_argument("--top-ir", required=True)
+    parser.add_argument("--top-ir", required=True, nargs=2, metavar=("FILL", "STEADY"))
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--supply", type=float, default=0.7)
@@ -140,19 +163,21 @@ def main():
     worst = {}
     maps = {}
     for rail in rails:
-        partition = tile_map(read_voltages(os.path.join(arguments.partition_ir, rail + ".voltage.csv"),
-                                           rail, arguments.supply), partition_box, tile)
-        top_drops = read_voltages(os.path.join(arguments.top_ir, rail + ".voltage.csv"), rail, arguments.supply)
+        partition_drops, partition_steady = higher_drops(arguments.partition_ir, rail, arguments.supply)
+        partition = tile_map(partition_drops, partition_box, tile)
+        top_drops, top_steady = higher_drops(arguments.top_ir, rail, arguments.supply)
         top = tile_map(top_drops, top_box, tile)
         partition_worst = max(partition.values())
-        for (i, j), (drop, instance) in sorted(partition.items()):
+        top_worst = max(top.values())
+        for (i, j), (drop, instance, window) in sorted(partition.items()):
             x0, y0 = partition_box[0] + i * tile, partition_box[1] + j * tile
-            rows_out.append(["sfe_partition", rail, x0, y0, x0 + tile, y0 + tile, drop, None, None, instance])
+            rows_out.append(["sfe_partition", rail, x0, y0, x0 + tile, y0 + tile, drop, None, None, instance,
+                             windows[window]])
 
         # the top's worst drop over each partition, for its tiles that hold no node of the top's grid
         under = {}
         for name, box in boxes.items():
-            inside = [drop for x, y, drop, instance in top_drops if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            inside = [drop for x, y, drop, instance, window in top_drops if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
             under[name] = max(inside) if inside else None
         combined = {}
         for i in range(columns):
@@ -178,27 +203,30 @@ def main():
                 scaled = total * arguments.scale
                 combined[(i, j)] = scaled
                 rows_out.append(["combined", rail, x0, y0, x0 + tile, y0 + tile, total, top_drop,
-                                 partition_worst[0] if covering else 0.0, region])
+                                 partition_worst[0] if covering else 0.0, region, ""])
                 if rail not in worst or scaled > worst[rail][0]:
                     worst[rail] = (scaled, cell, region, top_drop, partition_worst[0] if covering else 0.0)
-        for (i, j), (drop, instance) in sorted(top.items()):
+        for (i, j), (drop, instance, window) in sorted(top.items()):
             x0, y0 = top_box[0] + i * tile, top_box[1] + j * tile
-            rows_out.append(["sfe", rail, x0, y0, x0 + tile, y0 + tile, drop, None, None, instance])
+            rows_out.append(["sfe", rail, x0, y0, x0 + tile, y0 + tile, drop, None, None, instance, windows[window]])
         maps[rail] = combined
-        print("%s: partition's worst tile %.2f mV at %s, top's worst tile %.2f mV at %s" % (
-            rail, 1e3 * partition_worst[0], partition_worst[1], 1e3 * max(top.values())[0], max(top.values())[1]))
+        print("%s: partition's worst tile %.2f mV at %s (%s), top's worst tile %.2f mV at %s (%s)" % (
+            rail, 1e3 * partition_worst[0], partition_worst[1], windows[partition_worst[2]],
+            1e3 * top_worst[0], top_worst[1], windows[top_worst[2]]))
+        print("%s: the steady state drops more at %d of %d partition instances and %d of %d top instances" % (
+            rail, partition_steady, len(partition_drops), top_steady, len(top_drops)))
 
     # map
     with open(os.path.join(arguments.output, "ir_tile_map.csv"), "w", newline="") as output:
         writer = csv.writer(output)
         writer.writerow(["level", "rail", "x0_um", "y0_um", "x1_um", "y1_um", "drop_mv", "scaled_mv",
-                         "top_mv", "partition_mv", "where"])
+                         "top_mv", "partition_mv", "where", "window"])
         for row in rows_out:
-            level, rail, x0, y0, x1, y1, drop, top_drop, partition_drop, where = row
+            level, rail, x0, y0, x1, y1, drop, top_drop, partition_drop, where, window = row
             writer.writerow([level, rail] + ["%.2f" % value for value in (x0, y0, x1, y1)] +
                             ["%.3f" % (1e3 * drop), "%.3f" % (1e3 * drop * arguments.scale)] +
                             ["" if value is None else "%.3f" % (1e3 * value) for value in (top_drop, partition_drop)] +
-                            [where])
+                            [where, window])
 
     # picture, one panel a rail, north up
     pixel = 2

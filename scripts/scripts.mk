@@ -86,33 +86,62 @@ flat-timing-bad: scripts-netlists
 	@echo "flat timing failed on the unannotated netlists as it should"
 
 # ir tile map
+# each instance counts at its higher drop of the power virus's two windows. a level's whole sign-off run
+# gives the steady state that its configuration names, and a run of a copy of that configuration the ring fill
 
 IR_MAP = python3 scripts/ir_tile_map.py
+IR_MAP_WINDOWS := build/signoff-window
+IR_MAP_PARTITION_FILL ?= $(IR_MAP_WINDOWS)/sfe_partition-fill
+IR_MAP_PARTITION_STEADY ?= $(SCRIPTS_PARTITION_SIGNOFF)
+IR_MAP_TOP_FILL ?= $(IR_MAP_WINDOWS)/sfe-fill
+IR_MAP_TOP_STEADY ?= $(SCRIPTS_TOP_SIGNOFF)
 
-ir-map:
-	$(IR_MAP) --partition-ir $(SCRIPTS_PARTITION_SIGNOFF)/ir --partition-def $(SCRIPTS_PARTITION_SIGNOFF)/layout/final.def \
-		--top-ir $(SCRIPTS_TOP_SIGNOFF)/ir --top-def $(SCRIPTS_TOP_SIGNOFF)/layout/final.def --output $(SCRIPTS_WORK)/ir_map
+ir-map: | $(IR_MAP_PARTITION_FILL)/ir/VSS.voltage.csv $(IR_MAP_TOP_FILL)/ir/VSS.voltage.csv
+	$(IR_MAP) --partition-ir $(IR_MAP_PARTITION_FILL)/ir $(IR_MAP_PARTITION_STEADY)/ir \
+		--partition-def $(IR_MAP_PARTITION_STEADY)/layout/final.def \
+		--top-ir $(IR_MAP_TOP_FILL)/ir $(IR_MAP_TOP_STEADY)/ir \
+		--top-def $(IR_MAP_TOP_STEADY)/layout/final.def --output $(SCRIPTS_WORK)/ir_map
+
+# the run's verdict is left to the whole sign-off run, where the top's IR check may fail as well,
+# and the map fails on any voltages that the run did not write
+$(IR_MAP_WINDOWS)/%-fill/ir/VSS.voltage.csv:
+	mkdir -p $(SCRIPTS_WORK)/ir_windows
+	sed -e 's/^from_ns = .*/from_ns = "power_from_ns"/' -e 's/^to_ns = .*/to_ns = "power_to_ns"/' \
+		signoff/$*.toml > $(SCRIPTS_WORK)/ir_windows/$*.toml
+	test $$(grep -c '^[a-z]*_ns = "power_[a-z]*_ns"' $(SCRIPTS_WORK)/ir_windows/$*.toml) -eq 2
+	-signoff run $(SCRIPTS_WORK)/ir_windows/$*.toml --only lock,design,bench,power,ir --out $(IR_MAP_WINDOWS)/$*-fill
+
+# the top counts each partition at the power of the partition's own sign-off run
+$(IR_MAP_WINDOWS)/sfe_partition-fill/ir/VSS.voltage.csv: build/sfe_partition/eco/8_swap.odb
+$(IR_MAP_WINDOWS)/sfe-fill/ir/VSS.voltage.csv: $(SCRIPTS_TOP_RESULTS)/6_final.odb $(SCRIPTS_PARTITION_SIGNOFF)/report.json
 
 # a trial of the map on voltages solved on the placed databases at a guessed activity, with the
-# partitions drawing no power at the top, so its figures are no sign-off result
+# partitions drawing no power at the top, so its figures are no sign-off result. its one activity
+# stands for both windows
 ir-map-placed:
 	@test -n "$(SCRIPTS_PARTITION_DATABASE)" -a -n "$(SCRIPTS_TOP_DATABASE)" || { echo "FAIL: a flow has no placed database"; exit 1; }
 	IR_DATABASE=$(SCRIPTS_PARTITION_DATABASE) IR_OUTPUT=$(SCRIPTS_WORK)/ir_placed/sfe_partition/ir FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_splash -threads 3 tests/cases/ir_tile_map/placed_voltages.tcl > $(SCRIPTS_WORK)/ir_placed_partition.log 2>&1
 	IR_DATABASE=$(SCRIPTS_TOP_DATABASE) IR_OUTPUT=$(SCRIPTS_WORK)/ir_placed/sfe/ir FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_splash -threads 3 tests/cases/ir_tile_map/placed_voltages.tcl > $(SCRIPTS_WORK)/ir_placed_top.log 2>&1
-	$(IR_MAP) --partition-ir $(SCRIPTS_WORK)/ir_placed/sfe_partition/ir --partition-def $(SCRIPTS_WORK)/ir_placed/sfe_partition/layout.def \
-		--top-ir $(SCRIPTS_WORK)/ir_placed/sfe/ir --top-def $(SCRIPTS_WORK)/ir_placed/sfe/layout.def --output $(SCRIPTS_WORK)/ir_placed/map
+	$(IR_MAP) --partition-ir $(SCRIPTS_WORK)/ir_placed/sfe_partition/ir $(SCRIPTS_WORK)/ir_placed/sfe_partition/ir \
+		--partition-def $(SCRIPTS_WORK)/ir_placed/sfe_partition/layout.def \
+		--top-ir $(SCRIPTS_WORK)/ir_placed/sfe/ir $(SCRIPTS_WORK)/ir_placed/sfe/ir \
+		--top-def $(SCRIPTS_WORK)/ir_placed/sfe/layout.def --output $(SCRIPTS_WORK)/ir_placed/map
 
+# each window alone passes the bad case's map, and only the higher drop of the two fails it
 IR_MAP_BAD := tests/cases/ir_tile_map_bad
+IR_MAP_BAD_TOP := --top-ir $(IR_MAP_BAD)/top $(IR_MAP_BAD)/top_steady --top-def $(IR_MAP_BAD)/top/layout.def
 ir-map-bad:
 	mkdir -p $(SCRIPTS_WORK)
-	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/partition --partition-def $(IR_MAP_BAD)/partition/layout.def \
-		--top-ir $(IR_MAP_BAD)/top --top-def $(IR_MAP_BAD)/top/layout.def --output $(SCRIPTS_WORK)/ir_map_bad \
-		> $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
-	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/unparsed --partition-def $(IR_MAP_BAD)/partition/layout.def \
-		--top-ir $(IR_MAP_BAD)/top --top-def $(IR_MAP_BAD)/top/layout.def --output $(SCRIPTS_WORK)/ir_map_unparsed \
-		>> $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
+	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/partition $(IR_MAP_BAD)/partition_steady --partition-def $(IR_MAP_BAD)/partition/layout.def \
+		$(IR_MAP_BAD_TOP) --output $(SCRIPTS_WORK)/ir_map_bad > $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
+	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/unparsed $(IR_MAP_BAD)/partition_steady --partition-def $(IR_MAP_BAD)/partition/layout.def \
+		$(IR_MAP_BAD_TOP) --output $(SCRIPTS_WORK)/ir_map_unparsed >> $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
+	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/partition $(IR_MAP_BAD)/no_window --partition-def $(IR_MAP_BAD)/partition/layout.def \
+		$(IR_MAP_BAD_TOP) --output $(SCRIPTS_WORK)/ir_map_no_window >> $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
+	$(IR_MAP) --partition-ir $(IR_MAP_BAD)/partition $(IR_MAP_BAD)/other_layout --partition-def $(IR_MAP_BAD)/partition/layout.def \
+		$(IR_MAP_BAD_TOP) --output $(SCRIPTS_WORK)/ir_map_other_layout >> $(SCRIPTS_WORK)/ir_map_bad.log 2>&1; test $$? -eq 1
 	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/ir_map_bad.log || { echo "missing: $$line"; exit 1; }; done \
 		< $(IR_MAP_BAD)/expected.txt
 	@echo "ir tile map failed on the bad voltages as it should"
@@ -132,3 +161,30 @@ slvt-bad:
 	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/slvt_bad.log || { echo "missing: $$line"; exit 1; }; done \
 		< $(SLVT_BAD)/expected.txt
 	@echo "slvt share failed on the bad netlists as it should"
+
+# cell breakdown
+# each level after synthesis and as last built, against the planned 22,000 and 16,000 cells
+
+.PHONY: cell-breakdown cell-breakdown-bad
+
+cell_breakdown_column = $(1)/$(basename $(notdir $(2))) $(2) $(3)
+
+cell-breakdown:
+	@test -n "$(SCRIPTS_PARTITION_DATABASE)" -a -n "$(SCRIPTS_TOP_DATABASE)" || { echo "FAIL: a flow has no placed database"; exit 1; }
+	CELL_BREAKDOWN_LEVELS="$(call cell_breakdown_column,sfe_partition,$(SCRIPTS_PARTITION_RESULTS)/1_synth.odb,22000) \
+		$(call cell_breakdown_column,sfe_partition,$(SCRIPTS_PARTITION_DATABASE),22000) \
+		$(call cell_breakdown_column,sfe,$(SCRIPTS_TOP_RESULTS)/1_synth.odb,16000) \
+		$(call cell_breakdown_column,sfe,$(SCRIPTS_TOP_DATABASE),16000)" \
+		$(SCRIPTS_OPENROAD) scripts/cell_breakdown.tcl
+
+CELL_BREAKDOWN_BAD := tests/cases/cell_breakdown_bad
+cell-breakdown-bad:
+	mkdir -p $(SCRIPTS_WORK)
+	CELL_BREAKDOWN_BAD_DATABASE=$(SCRIPTS_WORK)/cell_breakdown_bad.odb FLOW_HOME=$(FLOW_HOME) \
+		$(SCRIPTS_OPENROAD) $(CELL_BREAKDOWN_BAD)/build.tcl > $(SCRIPTS_WORK)/cell_breakdown_bad.log 2>&1
+	CELL_BREAKDOWN_LEVELS="unknown $(SCRIPTS_WORK)/cell_breakdown_bad.odb 10 text $(CELL_BREAKDOWN_BAD)/text.odb 10 \
+		missing $(CELL_BREAKDOWN_BAD)/missing.odb 10" \
+		$(SCRIPTS_OPENROAD) scripts/cell_breakdown.tcl >> $(SCRIPTS_WORK)/cell_breakdown_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/cell_breakdown_bad.log || { echo "missing: $$line"; exit 1; }; done \
+		< $(CELL_BREAKDOWN_BAD)/expected.txt
+	@echo "cell breakdown failed on the bad database as it should"

@@ -33,8 +33,9 @@ sdc = ["constraints/sfe_bist.sdc"]
 
 [power]
 workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+# the steady state draws more power than the ring fill, since the bus carries an event and egress four copies every cycle
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # test access port: the tester launches tms and tdi on the falling edge of tck
 [[timing.port]]
@@ -75,3 +76,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# core reset into its synchronizers at the west end and the east edge
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["reset_control.reset_synchronizer.stage1", "reset_control.reset_synchronizer.q", "reset_control.egress_synchronizer.stage1", "reset_control.egress_synchronizer.q"]
+reason = "rst_n only clears the two sfe_synchronizer instances of reset_control, and each releases through two clk stages"
+
+# BIST control and status between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap.run"]
+reason = "the BIST run level crosses from tck to clk through the TAP's run_synchronizer, two stages with no reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap.done_clk"]
+reason = "the AND of the eight done bits, registered in clk, crosses to tck through the TAP's done_synchronizer, which trst_n clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tap.status_clk"]
+to = ["tap.status_tck"]
+reason = "the status word is registered in clk a cycle before done_clk is formed from it, and status_tck takes it only on the first tck cycle in which the synchronized done is high, then holds it until done falls"
+
+# the test reset has no synchronizer
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously and is released while tms is high. The state then stays in Test-Logic-Reset, so every register that trst_n clears, the done synchronizer's first stage aside, loads its reset value again on the first tck edge after the release, and a release near an edge changes nothing"
+
+# egress port K carries consumers 64K to 64K+63
+[[allow]]
+what = "constant_output"
+names = ["m_axis0_tuser[6]", "m_axis0_tuser[7]", "m_axis1_tuser[6]", "m_axis1_tuser[7]", "m_axis2_tuser[6]", "m_axis2_tuser[7]", "m_axis3_tuser[6]", "m_axis3_tuser[7]"]
+reason = "tuser[7:0] is the consumer, and port K carries only consumers 64K to 64K+63, so tuser[7:6] equals K by design"

@@ -33,8 +33,9 @@ sdc = ["constraints/sfe_partition_bist.sdc"]
 
 [power]
 workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+# the steady state draws more power than the ring fill, since an event enters every cycle
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 macro_mw.fakeram_256x128 = 4.0
 
 # scan chains are stitched after placement, and functional mode holds the scan controls low
