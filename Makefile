@@ -8,6 +8,7 @@ all: partition-place top-place
 include flow/sfe_partition.mk
 include flow/sfe.mk
 include scripts/scripts.mk
+include flow/handoff.mk
 
 # checks on the sources alone
 bench:

@@ -1,97 +1,201 @@
 Integration notes
 =================
 
-The subscription fan-out engine is delivered as one hard macro, ``sfe``, which holds eight placed copies of the hard macro ``sfe_partition`` and the top's own logic in the spine between them. Supply reaches it from bumps over its whole area, and it has no power pins at its edges. Its signal pins are on the west and east ends of the spine.
+The subscription fan-out engine is delivered as one hard macro, ``sfe``, which holds eight placed copies of the hard macro ``sfe_partition`` and the top's own logic in the spine between them. Supply reaches it from bumps over its whole area, and its signal pins are on the west and east ends of the spine. The figures below are those of the top's run T7 and of the partition's ECO database signed off in P9, unless a row names another run. T7 failed its sign-off, so the top is not signed off and these views are those of its best routed database.
 
-========================  ====================================  ====================================
-Property                  ``sfe``                               ``sfe_partition``
-========================  ====================================  ====================================
-outline                   near 795 x 263 um                     near 193 x 104 um
-signal routing            M1 to M7                              M1 to M6
-power                     M8 and M9 mesh, fed on M9 from bumps  M7 straps and pins
-SRAMs                     40 (in the partitions)                5
-clocks                    ``clk``, ``tck``                      ``clk``
-planned placed cells      16,000 of its own                     22,000
-========================  ====================================  ====================================
-
-The outlines are the floorplan's starting figures. The final outlines and cell counts come from the final stage of each level's flow and are recorded in the run table.
+========================  ======================================  ====================================
+Property                  ``sfe``                                 ``sfe_partition``
+========================  ======================================  ====================================
+outline                   834.192 x 264.6 um                      203.688 x 104.76 um
+signal routing            M1 to M7                                M1 to M6
+power                     M8 and M9 mesh, fed on M9 from bumps    M7 straps and pins
+SRAMs                     40 (in the partitions)                  5
+clocks                    ``clk``, ``tck``                        ``clk``
+placed cells              35,122 of its own                       34,341
+========================  ======================================  ====================================
 
 Views
 -----
 
-The Makefile builds every view of both levels from a clean checkout. The layout and timing views are made from the routed database of each level.
+``make handoff`` builds the views from the signed-off databases into ``build/handoff/``, one folder for each level, and then reads each view back. The top's inputs are make variables (``HANDOFF_TOP_RUN`` for the database, DEF, netlist and GDS, ``HANDOFF_TOP_PARASITICS`` for sign-off's parasitics), so the same target serves the final run. By default they are the top flow's final results and ``build/signoff/sfe/parasitics``. The views below were built for T7 with ``make handoff HANDOFF_TOP_RUN=build/t7 HANDOFF_TOP_PARASITICS=build/t7``, a copy of T7's database, DEF, netlist and sign-off parasitics kept when the top's next run started. ``build/handoff/sources.txt`` lists every input by its SHA-256.
 
-=========  ======================================  ==============================================================================
-View       Corners or modes                        Notes
-=========  ======================================  ==============================================================================
-GDS                                                the final layout, with the partitions' GDS merged into the top's
-LEF                                                abstract with pins, power pins and obstructions
-Liberty    slow, typical, fast                     one file per corner, each written in a session of its own
-netlist                                            the final Verilog netlist with scan stitched
-SPEF       slow, typical, fast                     from extraction of the routed layout
-SDC        ``func``, ``shift``, ``bist``           the constraints of each mode, in ps
-=========  ======================================  ==============================================================================
+======================================  ===========  ==================================================================
+File                                    Size (B)     Source
+======================================  ===========  ==================================================================
+``sfe/sfe.gds``                         123,947,640  T7's DEF streamed with the partition's GDS merged in
+``sfe/sfe.lef``                         181,010      ``write_abstract_lef -bloat_occupied_layers`` on T7's database
+``sfe/sfe_slow.lib``                    750,417      ``write_timing_model`` at SS, 0.63 V, 100 C
+``sfe/sfe_typical.lib``                 746,529      ``write_timing_model`` at TT, 0.7 V, 25 C
+``sfe/sfe_fast.lib``                    745,727      ``write_timing_model`` at FF, 0.77 V, 0 C
+``sfe/sfe.v``                           5,395,143    T7's netlist, scan stitched, without physical cells
+``sfe/sfe_slow.spef``                   72,573,410   sign-off's extraction of T7, for SS
+``sfe/sfe_fast.spef``                   72,573,410   sign-off's extraction of T7, for FF
+``sfe/sfe_func.sdc``                    4,477        functional mode
+``sfe/sfe_shift.sdc``                   4,080        scan shift mode
+``sfe/sfe_bist.sdc``                    3,955        BIST mode
+``sfe_partition/sfe_partition.gds``     49,918,102   the partition's layout after its ECO (P9)
+``sfe_partition/sfe_partition.lef``     47,273       the partition's abstract (P9)
+``sfe_partition/*_slow.lib``            242,516      the partition's timing view at SS (P9)
+``sfe_partition/*_typical.lib``         242,065      the partition's timing view at TT (P9)
+``sfe_partition/*_fast.lib``            241,808      the partition's timing view at FF (P9)
+======================================  ===========  ==================================================================
 
-The corners are SS at 0.63 V and 100 C, typical at 0.7 V and 25 C, and FF at 0.77 V and 0 C. Each Liberty view is written with one corner loaded, because with several loaded the fast view receives the slow clock-to-output and hides hold misses. The views are written from constraints without a driving cell on ``clk``, since that cell's delay would otherwise be counted into every arc.
+Each Liberty view is written in an OpenROAD session with one corner loaded, because with several loaded the fast view receives the slow clock-to-output. The views are written from the functional constraints less their ``set_driving_cell`` lines, because ``write_timing_model`` counts the clock port's driving cell into every arc. Their arcs are nominal, with neither the 5% derates nor the clock uncertainty of the constraints, so the chip applies its own. The kit has one set of extraction rules, so the SS and FF parasitics are the same file. The mode SDCs count their port budgets from the mean clock arrival through ``at_mean_arrival``, which the installed sign-off command provides. Outside it, the reference becomes ``-clock`` with the mean arrival of the table under *Clocks* added to each delay.
 
-The partition's final views are written from its database after the closing ECO and the flavour swap. The top's own flow places against views written after the partition's clock tree and builds its clock tree against views of the routed partition, whose clock tree the ECO leaves alone, because the views taken after the clock tree gave 40 to 70 ps more insertion delay than the routed partition's. The top's sign-off reads the partition's views from ``build/sfe_partition/views/``, as ``sfe_partition.lef`` and ``sfe_partition_slow.lib``, ``sfe_partition_typical.lib`` and ``sfe_partition_fast.lib``. The SRAM macro ``fakeram_256x128`` comes from the kit as an abstract alone, with a LEF, a typical Liberty view and a model but no layout. The GDS therefore has no layout inside the 40 SRAM cells, and the chip must put a memory of the same outline and pins in each. The SRAM timing and power figures rest on that typical-only view and are estimates.
+The partition's views are those that the top's sign-off reads, written from its database after the closing ECO and the flavour swap. T7's own GDS was removed when the top's flow started its next run, so the hand-off GDS is streamed again from T7's DEF by the flow's stream step with the same partition GDS. It has the size of the GDS that T7's sign-off read, but not its hash, since the stream writes its date into the file. The SRAM macro ``fakeram_256x128`` comes from the kit as an abstract alone, with a LEF, a typical Liberty view and a model but no layout. The GDS therefore has no layout inside the 40 SRAM cells, and the chip must put a memory of the same outline and pins in each.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads every view back against its database and constraints, and fails on any mismatch. ``make handoff-check-bad`` shows that it fails on views with a wrong size, a lost pin, an unmarked clock, an arc past its budget, a fast view that is the slow one and the partition's GDS given as the top's. For T7 and P9 every item passed, 59 at the top and 40 at the partition in ``flow/handoff/read_back.tcl``, and 5 and 2 in ``flow/handoff/read_gds.py``.
+
+================================  ====================================================================  ==============================================================
+Item                              What is compared                                                      T7 and P9
+================================  ====================================================================  ==============================================================
+LEF outline                       SIZE against the database's die                                       834.192 x 264.6 um, 203.688 x 104.76 um, equal
+LEF pins                          pin names and directions against the database's terminals             781 and 295 pins, equal
+Liberty corners                   cell name, ``nom_voltage``, pin list against the LEF                  0.63, 0.7 and 0.77 V, pins equal at each corner
+Liberty clocks                    ``clock : true`` and both clock tree paths on ``clk`` and ``tck``     present at every corner, insertion falling from SS to TT to FF
+Liberty arcs                      every arc related to a clock pin, outputs without an arc              none stray, 8 top outputs without an arc (below)
+port arcs at SS                   setup and clock-to-output at 5 fF against the max budgets             every sampled port leaves its budget and 28 ps (table below)
+port arcs at FF                   hold and clock-to-output against the min budgets                      every sampled port leaves 8 ps or more
+netlist                           ports of module ``sfe`` against the signal terminals                  779, equal
+SPEF                              design name in the header                                             ``sfe`` at SS and FF
+GDS                               top cell, outline, 8 placed partitions with their layout              as the LEFs, partition layout merged
+================================  ====================================================================  ==============================================================
+
+The outputs without an arc are ``tuser[7:6]`` of each egress port, which carry the port's number and are driven by tie cells. The sampled ports and their margins are these, each counted from the mean clock arrival at the level's registers.
+
+==========================  =============  ================================  ==================================
+Port                        Budget         Left outside at SS (nominal)      At FF, after the mean arrival
+==========================  =============  ================================  ==================================
+``s_axis_tdata[107]``       380 ps         539 ps                            136 ps before data may change
+``s_axis_tvalid``           380 ps         553 ps                            116 ps
+``s_axis_tready``           380 ps         528 ps                            244 ps
+``m_axis0_tready``          470 ps         637 ps                            50 ps
+``m_axis2_tvalid``          470 ps         579 ps                            209 ps
+``m_axis3_tdata[127]``      470 ps         793 ps                            74 ps
+``bus_data[127]`` (P9)      376 ps         751 ps                            56 ps
+``drain_data[127]`` (P9)    376 ps         789 ps                            88 ps
+==========================  =============  ================================  ==================================
+
+``s_axis_tdata[107]`` is the endpoint that misses setup by 6.8 ps in T7's sign-off. Its nominal arc leaves 159 ps over the budget, and the sign-off's 5% derates on about 800 ps of clock tree on each side take that and more. The views show what the block presents, and they are no substitute for its sign-off.
 
 Pins
 ----
 
-======================  ===============================================  =====  ======
-Interface               Ports                                            Pins   Edge
-======================  ===============================================  =====  ======
-clock and reset         ``clk``, ``rst_n``                               2      west
-ingress                 ``s_axis_*``                                     142    west
-test access port        ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``   5      west
-scan control and input  ``test_mode``, ``scan_en``, ``scan_in[35:0]``    38     west
-egress                  ``m_axis0_*`` to ``m_axis3_*``                   556    east
-scan output             ``scan_out[35:0]``                               36     east
-======================  ===============================================  =====  ======
+All top signal pins lie on the west and east ends of the spine, which spans y = 104.76 to 159.84 um, because top signals cannot cross a partition. Each pin is a 0.2 um stub on M4 or M6. Positions below are T7's, read from its LEF.
 
-The west end carries 187 pins and the east end 592, all within the 55 um height of the spine, because top signals cannot cross a partition. The pin layers and positions are set by the top's floorplan and are read from its LEF. Every top port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+======================  ===============================================  =====  ======  ==================
+Interface               Ports                                            Pins   Edge    y (um)
+======================  ===============================================  =====  ======  ==================
+scan control and input  ``test_mode``, ``scan_en``, ``scan_in[35:0]``    38     west    104.88 to 117.29
+clock and reset         ``clk`` (M4), ``rst_n`` (M6)                     2      west    115.49, 115.78
+test access port        ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``   5      west    116.35 to 117.86
+ingress                 ``s_axis_*``                                     142    west    118.14 to 159.72
+egress port 0           ``m_axis0_*``                                    139    east    104.78 to 117.67
+egress port 1           ``m_axis1_*``                                    139    east    117.70 to 130.59
+egress port 2           ``m_axis2_*``                                    139    east    130.66 to 143.54
+egress port 3           ``m_axis3_*``                                    139    east    143.62 to 156.45
+scan output             ``scan_out[35:0]``                               36     east    156.53 to 159.84
+======================  ===============================================  =====  ======  ==================
 
-Each partition has 293 signal pins, all on its south edge on M5 in its own frame. With the north row placed in R0 and the south row in MX, the pins of all eight face the spine. Top signals reach a partition only through these pins.
+The west end carries 187 pins and the east end 592. Every top port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The LEF obstructs M1 to M9 over the whole outline, and gives ``VDD`` and ``VSS`` only as shapes on M1, M2, M8 and M9 at the outline. The supply is meant to come from the bumps of the bump map, not from those pins.
 
-Power
------
-
-Each partition's grid has M1 and M2 followpins and straps on M3, M5, M6 and M7, and its ``VDD`` and ``VSS`` pins are its M7 straps. The top joins them from a dense M8 and M9 mesh that covers the whole block and is fed from the bumps on M9. The spine has its own standard-cell grid, which stops at the keep-out on M1 to M7.
-
-The block's static IR drop budget is given in the specification, section *IR drop budget*. It counts from the bumps, so a chip-level drop above them comes on top.
-
-Bump map
-~~~~~~~~
-
-The block expects alternating ``VDD`` and ``VSS`` bumps at a 50 um pitch over its whole area, with none within 25 um of the keep-out. The top's flow writes the bump list, which sign-off uses as the supply sources on M9, and the chip's bump plan must put a bump of the right net at each of those positions. The number of bumps comes from that bump list and is near 78, two sites short of a full 16 by 5 grid.
-
-Keep-out
-~~~~~~~~
-
-The thermal monitor's 35 x 35 um keep-out lies in the spine with its centre a third of the way from the west edge, near (265, 131.5) um in the block's frame. The exact position is read from the top's floorplan. The block places no cells there and no routing or power on M1 to M7, and has no bump within 25 um of it. The spine surrounds the keep-out, so the monitor's own wiring can reach it only on M8 or M9, through the gaps in the block's power mesh.
+Each partition has 293 signal pins, all on its south edge on M5 in its own frame. With the north row placed in R0 and the south row in MX, the pins of all eight face the spine.
 
 Clocks
 ------
 
-``clk`` enters at the west end of the spine. The top's clock tree balances each partition's ``clk`` pin against the top's own registers, using the insertion delay that the partition's Liberty view gives. A partition view taken before the partition is routed gives a different latency from the routed one, so the top's tree is balanced on the routed partition's views before sign-off. The chip balances the block's ``clk`` pin by the insertion delay in the block's own Liberty view.
+``clk`` enters at the west end of the spine. The top's clock tree balances each partition's ``clk`` pin against the top's own registers, using the insertion delay of the partition's timing view. The chip balances the block's ``clk`` pin by the insertion delay in the block's own Liberty view. The port budgets count from the mean clock arrival at the block's registers, so a chip register that talks to a port should be clocked at that mean.
 
 ``tck`` runs at 25 MHz and is asynchronous to ``clk``. Every crossing between the two passes through ``sfe_synchronizer``, and none needs balancing.
 
-==============================================  ==============================================================
-Figure                                          Source
-==============================================  ==============================================================
-partition ``clk`` insertion delay and skew      to come from the partition's clock tree run (``make partition-cts``)
-top ``clk`` insertion delay and skew            to come from the top's clock tree run (``make top-cts``)
-hold inside a partition under flat timing       to come from the project's flat timing run
-==============================================  ==============================================================
+The insertion delays below are the clock tree paths of the hand-off Liberty views (nominal, rising edge, from the pin with no driving cell), as the read-back of T7 and P9 gave them. The mean arrival is that of the views' constraints, from which the budgets count. The earliest top registers are those near the root, and the latest paths end inside the partitions, through their own trees.
+
+=======================  ======  ====================  ====================  ======================
+Clock pin                Corner  Earliest (ps)         Latest (ps)           Mean arrival (ps)
+=======================  ======  ====================  ====================  ======================
+``sfe`` ``clk`` (T7)     SS      461.5                 929.7                 798.6
+``sfe`` ``clk`` (T7)     TT      386.9                 740.7                 not measured
+``sfe`` ``clk`` (T7)     FF      342.0                 642.3                 547.4
+``sfe`` ``tck`` (T7)     SS      53.0                  77.9                  56.9
+``sfe`` ``tck`` (T7)     FF      34.1                  45.2                  36.5
+``sfe_partition`` (P9)   SS      215.6                 301.0                 260.8
+``sfe_partition`` (P9)   TT      165.4                 239.4                 not measured
+``sfe_partition`` (P9)   FF      137.1                 205.1                 167.6
+=======================  ======  ====================  ====================  ======================
+
+T7's sign-off, which counts the ``BUFx4_ASAP7_75t_R`` on ``clk``, gives a mean latency of 828 ps and a skew of 160 ps at SS.
+
+Reset sequence
+--------------
+
+The reset behaviour is given in *Interface*, section *Resets*, and in the specification, section *Reset of one domain*.
+
+=============  ==========================  ====================================================================================
+Reset          Minimum length              Extent
+=============  ==========================  ====================================================================================
+``rst_n``      2 cycles of ``clk``         the core of the top and of all partitions, stretched to 32 cycles after release
+``trst_n``     1 cycle of ``tck``          the test access port alone
+=============  ==========================  ====================================================================================
+
+At power-up the chip drives the block through these steps.
+
+#. Start ``clk`` and hold ``rst_n`` low for at least 2 cycles of ``clk``. Hold ``trst_n`` low for at least one cycle of ``tck``.
+#. Release ``rst_n``. After the synchronizer's two stages the top holds the core in reset for 32 more cycles, with ``s_axis_tready`` and every ``m_axisK_tvalid`` low.
+#. Each partition then writes zero to its 256 bitmap words and returns its bus credits, at least 290 cycles after the release. Events and configuration packets may be sent as soon as ``s_axis_tready`` rises, and they wait in the top until the credits arrive.
+#. Load the subscription bitmaps with configuration packets. No consumer receives copies until its bitmap bits are set.
+
+An event sent as soon as the ingress takes beats after the release of ``rst_n`` delivers its first copy 322 cycles after the release (``+test=reset``, figure ``reset_first_copy_cycles``).
+
+Power
+-----
+
+Each partition's grid has M1 and M2 followpins and straps on M3, M5, M6 and M7, and its ``VDD`` and ``VSS`` pins are its M7 straps. The top joins them from a dense M8 and M9 mesh that covers the whole block and is fed from the bumps on M9. The spine has its own standard-cell grid, which stops at the keep-out on M1 to M7. There is one supply, ``VDD`` at 0.7 V typical, and one ground, ``VSS``.
+
+Bump map
+~~~~~~~~
+
+.. image:: ../runs/bump_map.png
+   :alt: The bump map over the top's outline, with the partitions, the keep-out and its 25 um clearance
+
+The block expects alternating ``VDD`` and ``VSS`` bumps at a 50 um pitch over its whole area. ``flow/sfe/bumps.csv`` is the map, and sign-off feeds the grid at those positions on M9. The lattice has 17 columns from x = 17.096 um and 5 rows from y = 32.3 um, centred on the die, with ``VDD`` at (17.096, 32.3) and the nets alternating in both directions. Four sites whose 16 um pads would come within 25 um of the keep-out are left out, at x = 267.096 um in the three middle rows and at (317.096, 132.3) um. That leaves 81 bumps, 40 on ``VDD`` and 41 on ``VSS``, the nearest pad edge 27.99 um from the keep-out. ``make bump-map`` draws the picture from the map and T7's DEF.
+
+IR drop
+~~~~~~~
+
+The block's drop counts from the bumps, so a chip-level drop above them comes on top. The limit of 3% at 1.25 times power-virus power is shared between the levels as the specification gives it, section *IR drop budget*, each share measured at 0.7 V on the power-virus run.
+
+=================================================  =========  ========  ==========================================  =============
+Share                                              Limit      At 0.7 V  Measured                                    Run
+=================================================  =========  ========  ==========================================  =============
+partition, from its M7 pins                        0.6%       4.2 mV    0.438% (3.07 mV)                            P9
+top, from the bumps to the partition pins          1.8%       12.6 mV   1.85% (12.94 mV) on ``VDD``, over           T7
+both levels, at 1.25 times power-virus power       3.0%       21.0 mV   2.85% on ``VDD``, 2.21% on ``VSS``          T7 and P9
+=================================================  =========  ========  ==========================================  =============
+
+The combined figure is the project's IR tile map (``make ir-map``), which adds both levels' drops per 20 um tile. The block draws 250.7 mW on the power virus, with each partition at 30.52 mW (T7's power run).
+
+Keep-out
+~~~~~~~~
+
+The thermal monitor's 35 x 35 um keep-out lies in the spine from (260.564, 114.8) to (295.564, 149.8) um in the block's frame, centred a third of the way from the west edge (T7). The block places no cells there and no routing or power on M1 to M7, and has no bump pad within 25 um of it. The spine surrounds the keep-out, so the monitor's own wiring can reach it only on M8 or M9, through the gaps in the block's power mesh.
 
 Scan
 ----
 
-The block has 36 scan chains, each on its own pair of ports. Chains 0 to 3 are the top's own, and chains ``4 + 4p`` to ``7 + 4p`` are the four chains of partition ``p``, wired straight from the top's ports to the partition's. The chains shift with ``test_mode`` and ``scan_en`` high and ``clk`` at up to 100 MHz, and every clock gate is open while ``scan_en`` is high. The reset synchronizers and the test access port are not scanned.
+The block has 36 scan chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3 are the top's own, and chains ``4 + 4p`` to ``7 + 4p`` are the four chains of partition ``p``, wired straight from the top's ports to the partition's. The chains shift with ``test_mode`` and ``scan_en`` high and ``clk`` at up to 100 MHz, and every clock gate is open while ``scan_en`` is high. The reset synchronizers and the test access port are not scanned (81 flip-flops at the top).
 
-A chain can invert between stages, because the kit's scan flip-flop has only an inverted output. The length of each chain and the parity of its inversion come from the scan stitching step of each level's flow (``make partition-place`` and ``make top-place``), and the scan flush on the final netlists confirms them. With the planned register counts a partition's chains are near 1,600 flip-flops each.
+======================================  ============  =========  ==============================
+Chains                                  Flip-flops    Inverts    ``scan_in`` and ``scan_out``
+======================================  ============  =========  ==============================
+0 to 3, the top's own                   2,596 each    no         ``[0]`` to ``[3]``
+``4 + 4p`` to ``6 + 4p``, partition p   1,678 each    no         ``[4 + 4p]`` to ``[6 + 4p]``
+``7 + 4p``, partition p                 1,679         yes        ``[7 + 4p]``
+======================================  ============  =========  ==============================
+
+A chain can invert between stages, because the kit's scan flip-flop has only an inverted output, and an inverting chain delivers the complement of what was shifted in. The lengths and inversions are those of the scan flush on T7's and P9's netlists (``make scan-flush``). The longest chain shifts in 2,596 cycles, 26 us at 100 MHz.
 
 Test access port
 ----------------
@@ -105,17 +209,32 @@ A BIST run is driven from the port as follows.
 #. Load instruction ``0011`` (BIST_STATUS) and read its 16 bits until the done bits ``[15:8]`` are all set. The fail bits ``[7:0]`` must then be zero.
 #. Load ``0010`` again and shift a 0. The core leaves BIST through the bitmap clear, 256 cycles, and then takes traffic again. The subscription bitmaps must be loaded again.
 
-Reset sequence
---------------
+Port timing budgets
+-------------------
 
-The reset behaviour is given in *Interface*, section *Resets*, and in the specification, section *Reset of one domain*. At power-up the chip drives the block through these steps.
+The budgets are those of the mode SDCs, derived in the specification, section *Timing budgets*. Delays of ``clk`` ports count from the mean clock arrival at the block's registers, and those of ``tck`` ports from its mean arrival at the TAP. Every minimum delay is zero unless the table gives one.
 
-#. Start ``clk`` and hold ``rst_n`` low for at least 2 cycles of ``clk``. Hold ``trst_n`` low for at least one cycle of ``tck``.
-#. Release ``rst_n``. After the synchronizer's two stages the top holds the core in reset for 32 more cycles, with ``s_axis_tready`` and every ``m_axisK_tvalid`` low.
-#. Each partition then writes zero to its 256 bitmap words and returns its bus credits, at least 290 cycles after the release. Events and configuration packets may be sent as soon as ``s_axis_tready`` rises, and they wait in the top until the credits arrive.
-#. Load the subscription bitmaps with configuration packets. No consumer receives copies until its bitmap bits are set.
+============================================  =======  ==============================  ================================
+Ports                                         Modes    Outside, max                    Notes
+============================================  =======  ==============================  ================================
+``s_axis_tdata``, ``tuser``, ``tlast``,       all      380 ps input                    the normalizer is adjacent
+``tvalid``
+``s_axis_tready``                             all      380 ps output
+``m_axisK_tdata``, ``tuser``, ``tvalid``      all      470 ps output                   the framers are across the die
+``m_axisK_tready``                            all      470 ps input
+``tms``, ``tdi``                              all      24 ns input, 20 ns min          launched on the falling edge
+``tdo``                                       all      10 ns output                    launched on the falling edge
+``scan_in``, ``scan_out``                     shift    4 ns, at 10 ns period           40% of the shift cycle
+``rst_n``                                     all      asserts within 941 ps           no removal check
+``trst_n``                                    all      asserts within 10 ns            released while ``tms`` is high
+============================================  =======  ==============================  ================================
 
-An event sent as soon as the ingress takes beats after the release of ``rst_n`` delivers its first copy 322 cycles after the release (``+test=reset``, figure ``reset_first_copy_cycles``).
+In T7's sign-off the ingress misses setup by 6.8 ps at SS on ``s_axis_tdata[107]``, and hold fails by up to 30.6 ps at FF on 27 endpoints. Flat timing of T7 with P9's netlists gives +10.2 ps of setup at SS and -34.2 ps of hold at FF.
+
+Estimates
+---------
+
+Two kinds of figure here are estimates. Every timing figure of the top, its Liberty views and its insertion delays rest on the partition's abstract, because the top is timed with the partition's Liberty views in place of its netlist. The flat timing above is the check on them. Every figure that passes through an SRAM rests on the kit's typical-only view of ``fakeram_256x128``, used at every corner with a 10% derate. These are the partition's SRAM paths and therefore its views, the SRAM power of 4 mW each, and the power and IR figures that include it.
 
 Loop depths and stage counts
 ----------------------------
@@ -145,11 +264,12 @@ The credit round trip of column 3 equals the queue depth, so the bus sustains on
 Results for integration
 -----------------------
 
-=============================================  ==============================================================
-Figure                                         Source
-=============================================  ==============================================================
-block power on the power virus, per level      to come from ``signoff run signoff/sfe.toml`` and ``signoff run signoff/sfe_partition.toml``
-worst IR drop per 20 um tile, each rail        to come from the combined IR tile map
-worst setup and hold slack, each mode          to come from ``signoff run signoff/sfe.toml``
-egress copies per cycle                        to come from ``+test=workload``
-=============================================  ==============================================================
+=============================================  ==============================================================  ==========================
+Figure                                         Value                                                           Run
+=============================================  ==============================================================  ==========================
+block power on the power virus                 250.7 mW, of which 30.52 mW in each partition                   T7 power run, P9
+worst IR drop per 20 um tile, both levels      2.85% on ``VDD`` and 2.21% on ``VSS`` at 1.25 times the power    ``make ir-map``, T7 and P9
+worst setup slack, every mode                  top -6.8 ps at SS, partition +10.2 ps                           T7, P9
+worst hold slack, every mode                   top -30.6 ps at FF, partition +4.8 ps                           T7, P9
+egress copies per cycle                        4.00                                                            ``+test=workload``
+=============================================  ==============================================================  ==========================

@@ -1,0 +1,1 @@
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
