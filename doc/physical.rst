@@ -1,0 +1,53 @@
+Physical design of the top
+==========================
+
+The top holds eight hardened partitions in two rows and its own logic in the 55 um spine between them. This note explains how the top's power grid and clock distribution were derived. The floorplan itself is given in *Specification*, section *Floorplan*, and the runs that produced the figures are listed in ``runs/README.rst``.
+
+Power grid
+----------
+
+The grid has three parts. A standard-cell grid feeds the spine, a mesh on M8 and M9 spans the whole die and is fed from the bumps, and the partitions' M7 supply pins join the mesh through M7 to M8 vias.
+
+=====  =====================  ========  ========  ==========================================================
+Layer  Use                    Width     Pitch     Placement
+=====  =====================  ========  ========  ==========================================================
+M1     followpins             0.018 um  0.54 um   every row of the spine
+M2     followpins             0.018 um  0.54 um   every row of the spine
+M5     vertical straps        0.12 um   2.7 um    alternating VDD and VSS, each moved clear of partition pins
+M6     horizontal straps      0.288 um  5.4 um    a VDD and VSS pair, the first 1.8 um inside the spine
+M7     vertical straps        0.544 um  10.8 um   a VDD and VSS pair
+M8     horizontal mesh        1.6 um    5 um      a VDD and VSS pair over the whole die
+M9     vertical mesh          1.6 um    5 um      a VDD and VSS pair aligned to the bumps
+=====  =====================  ========  ========  ==========================================================
+
+Spine
+~~~~~
+
+The spine's M5, M6 and M7 straps repeat the partition's own grid, which keeps the partition's drop from its M7 pins near 0.6% at a power density of about 1.9 mW per 1,000 um². The spine's own cells draw 29 mW over 45,900 um² in the steady window, a third of that density, so the same straps leave the spine's cells a drop from M7 of about a third of the partition's. Every via joins neighbouring layers. The first grid stacked M5 straight to M8, and sign-off found the stacked arrays' V6 cuts 34 nm apart against the 45 nm rule and their M6 landings over the 0.64 um width limit. The M6 to M7 vias take a cut pitch of 0.34 by 0.08 um, as in the partition.
+
+All partition signal pins are on M5 at the spine's edges. The straps are placed by script from the pins that the partition's abstract gives. Each M5 strap keeps its nominal place on a 2.7 um step unless it would come within 0.1 um of a pin, and then moves to the nearest clear place. On the present floorplan 137 of the 309 straps move and none is left out. The first grid ran its straps over the pins and the router could not reach 124 of them.
+
+Mesh and bumps
+~~~~~~~~~~~~~~
+
+The mesh carries all of the engine's current, about 510 mA on each rail at 354 mW and 0.7 V, to the eight partitions' M7 pins and the spine. M9 is thin (0.4 ohm per square), so the drop is set by how far current spreads on M9 and M8 from each bump. The mesh's pitch is 5 um, half that of the first grid, which halves its resistance between bumps at no cost in routing, since no signal uses M8 or M9. Each 16 um pad sits over three straps of its own net.
+
+The keep-out takes three bump sites and the M1 to M7 grid from the spine a third of the way along it. Cells beside it are fed only from M8 through the M7 straps outside it, and the partitions of columns 0 and 1 draw their current past it on M8 and M9.
+
+Clock distribution
+------------------
+
+``clk`` enters at the spine's west edge at y = 118 um, between the reset and the ingress pins, where the floorplan's pin order places it. The distribution is built by script before the clock tree step (``flow/sfe/clock_setup.tcl``) and has four parts.
+
+================================  ==========================================================================================
+Part                              Structure
+================================  ==========================================================================================
+trunk                             BUFx24 repeaters at most 70 um apart from the pin to the middle of the spine
+register tree                     a binary tree of equal arms from the middle to 16 taps, one for each 52 um of spine
+local trees                       the tree builder's trees below each tap's ungated registers and below each clock gate
+partition tree                    a matched tree from the middle to the eight partition clock pins, a buffer 2 um from each
+================================  ==========================================================================================
+
+Each tap drives its clock gates directly and its ungated registers through a buffer of their own. Nearly all of the top's registers lie behind 73 clock gates of 135 to 145 registers each, so each gate and each tap's ungated registers form a group whose local tree the tree builder balances on its own.
+
+After the tree, ``flow/sfe/clock.tcl`` trims the groups and the two branches. It delays each group by one buffer at a time at its root until its mean arrival lies within 10 ps of the 90th percentile of the groups' means. It then lengthens the delay chain of the earlier branch until the partitions' registers, at the insertion delay that the partition's slow view gives (300 ps), lie within 12 ps of the top's registers.
