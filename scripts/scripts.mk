@@ -10,7 +10,7 @@ SCRIPTS_OPENROAD = openroad -exit -no_splash -threads 1
 # the latest database that each flow has written
 scripts_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 SCRIPTS_PARTITION_DATABASE ?= $(firstword $(wildcard build/sfe_partition/eco/8_swap.odb) $(call scripts_stage,$(SCRIPTS_PARTITION_RESULTS)))
-SCRIPTS_TOP_DATABASE ?= $(call scripts_stage,$(SCRIPTS_TOP_RESULTS))
+SCRIPTS_TOP_DATABASE ?= $(firstword $(wildcard build/sfe/eco/7_eco.odb) $(call scripts_stage,$(SCRIPTS_TOP_RESULTS)))
 
 .PHONY: scripts-netlists scan-flush scan-flush-flat scan-flush-bad flat-timing flat-timing-bad ir-map ir-map-placed ir-map-bad slvt slvt-bad
 
@@ -113,7 +113,7 @@ $(IR_MAP_WINDOWS)/%-fill/ir/VSS.voltage.csv:
 
 # the top counts each partition at the power of the partition's own sign-off run
 $(IR_MAP_WINDOWS)/sfe_partition-fill/ir/VSS.voltage.csv: build/sfe_partition/eco/8_swap.odb
-$(IR_MAP_WINDOWS)/sfe-fill/ir/VSS.voltage.csv: $(SCRIPTS_TOP_RESULTS)/6_final.odb $(SCRIPTS_PARTITION_SIGNOFF)/report.json
+$(IR_MAP_WINDOWS)/sfe-fill/ir/VSS.voltage.csv: build/sfe/eco/7_eco.odb $(SCRIPTS_PARTITION_SIGNOFF)/report.json
 
 # a trial of the map on voltages solved on the placed databases at a guessed activity, with the
 # partitions drawing no power at the top, so its figures are no sign-off result. its one activity
@@ -161,6 +161,39 @@ slvt-bad:
 	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/slvt_bad.log || { echo "missing: $$line"; exit 1; }; done \
 		< $(SLVT_BAD)/expected.txt
 	@echo "slvt share failed on the bad netlists as it should"
+
+# fixed latencies
+# each patch adds a cycle to one of the stated fixed latencies in a scratch copy of the RTL, and the
+# bench must fail on it with the line that expected.txt gives for it
+
+.PHONY: fixed-latency-bad
+
+FIXED_LATENCY_BAD := tests/cases/fixed_latency_bad
+FIXED_LATENCY_WORK ?= $(SCRIPTS_WORK)/fixed_latency_bad
+FIXED_LATENCY_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FIXED_LATENCY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FIXED_LATENCY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+define fixed_latency_run
+	rm -rf $(FIXED_LATENCY_WORK)/$(1)
+	mkdir -p $(FIXED_LATENCY_WORK)/$(1)
+	cp -r rtl $(FIXED_LATENCY_WORK)/$(1)/rtl
+	patch -s -p1 -d $(FIXED_LATENCY_WORK)/$(1) < $(FIXED_LATENCY_BAD)/$(1).patch
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir $(FIXED_LATENCY_WORK)/$(1)/obj --top-module sfe_tb -o bench \
+		$(FIXED_LATENCY_BENCH) $(FIXED_LATENCY_CELLS) tb/fakeram_256x128.sv \
+		$(patsubst rtl/%,$(FIXED_LATENCY_WORK)/$(1)/rtl/%,$(FIXED_LATENCY_RTL)) > $(FIXED_LATENCY_WORK)/$(1)/build.log 2>&1
+	$(FIXED_LATENCY_WORK)/$(1)/obj/bench +test=workload > $(FIXED_LATENCY_WORK)/$(1)/bench.log 2>&1 || true
+	grep -qx "BENCH FAIL" $(FIXED_LATENCY_WORK)/$(1)/bench.log || { echo "the bench did not fail with $(1).patch"; exit 1; }
+endef
+
+# the workload run is the shortest, and every run ends with the event that measures both latencies
+fixed-latency-bad:
+	$(call fixed_latency_run,extra_register)
+	$(call fixed_latency_run,two_cycle_pick)
+	while IFS= read -r line; do grep -qF -- "$${line#*: }" $(FIXED_LATENCY_WORK)/$${line%%.patch:*}/bench.log || { echo "missing: $$line"; exit 1; }; done \
+		< $(FIXED_LATENCY_BAD)/expected.txt
+	@echo "the bench failed on both latency patches as it should"
 
 # cell breakdown
 # each level after synthesis and as last built, against the planned 22,000 and 16,000 cells
