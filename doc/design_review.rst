@@ -118,3 +118,33 @@ Second review
      - serious
      - Command beats are marked by ``tuser[0]``, and after reset only unmarked configuration beats are discarded.
      - ``+test=reset``, a bitmap write as the first packet and a reset between its beats
+
+Verification findings
+---------------------
+
+Measuring the stated latencies and answering the mutant draws gave three more cases after the reviews. They are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - The latency from the partition's input port to the first bank write was counted from the pipeline's registers and not measured. With an extra register stage between the bitmap stage and the event queue, all nine bench runs still passed.
+     - serious
+     - The bench watches each partition's SRAMs and measures every event whose partition had no bitmap access and no bank write in the 16 cycles before its bitmap read, from that read to its first bank write. The bench cannot see the partition's port, so the two cycles up to the read (the port register and the read itself) are taken from the RTL, where the read address comes straight from the port register. Every run ends with one event to every consumer of an idle engine, and a run whose longest first write is over 7 cycles fails.
+     - every bench run, figure ``first_write_cycles``, 7 in all nine runs at both levels (``signoff run signoff/sfe_partition.toml --only lock,design,bench`` and ``signoff run signoff/sfe.toml --only lock,design,bench``). ``make fixed-latency-bad`` adds the register stage to a copy of the RTL, and the workload run then measures 8 and fails.
+   * - 20
+     - No run checked that the pick-and-clear loop closes in one cycle. A loop that picks every other cycle failed only the rate checks of ``+test=workload`` and ``+test=throughput``, which do not point at the loop.
+     - serious
+     - Every run measures the closest pair of writes of one event into one bank, which are picked one after the other, and fails above 1 cycle.
+     - every bench run, figure ``pick_loop_cycles``, 1 in all nine runs at both levels (same runs as case 19). In ``make fixed-latency-bad`` a loop that picks every other cycle measures 2 and fails, with a first write of 8 cycles as well.
+   * - 21
+     - A drop counter whose high bits take the shared carry update meant for another consumer differs from the right count only after a low part wraps at 128 drops. The partition's mutant draw holds such a case, with consumer 1 served in place of consumer 0.
+     - serious
+     - None in the design. ``+test=drops`` drops more than 128 copies for consumer p alone in partition p, then more than 128 for every consumer, and reads every counter each time.
+     - ``+test=drops``, which catches that mutant in ``signoff run signoff/sfe_partition.toml --only lock,design,bench,mutants``, where 30 of 30 and 20 of 20 mutants are caught

@@ -24,11 +24,12 @@ module fakeram_256x128 (
   string path;
   int generation;
   int reads;
+  int memory;
 
   // random contents, since the macro has no reset state
   initial begin
     path = $sformatf("%m");
-    sfe_tb_pkg::memory_paths.push_back(path);
+    memory = sfe_tb_pkg::register_memory(path);
     generation = -1;
     reads = 0;
     for (int i = 0; i < WORD_DEPTH; i++) begin
@@ -64,8 +65,10 @@ module fakeram_256x128 (
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
         rd_out <= mem[addr_in];
+        sfe_tb_pkg::note_access(memory, 1'b1, wd_in);
       end else begin
         rd_out <= faulted(mem[addr_in]);
+        sfe_tb_pkg::note_access(memory, 1'b0, wd_in);
       end
     end else begin
       rd_out <= 'x;

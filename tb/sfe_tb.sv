@@ -86,7 +86,9 @@ module sfe_tb;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
     forever begin
-      #(low_ns) clk = 1;
+      #(low_ns);
+      sfe_tb_pkg::clock_edges++;
+      clk = 1;
       #(high_ns) clk = 0;
     end
   end
@@ -110,11 +112,46 @@ module sfe_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
+  // fixed latencies
+  localparam int FIRST_WRITE_BOUND = 7;
+  localparam int PICK_LOOP_BOUND = 1;
+
+  function void check_fixed_latencies();
+    if (sfe_tb_pkg::partitions.size() != 8) begin
+      fail($sformatf("the SRAMs fall into %0d partitions, expected 8", sfe_tb_pkg::partitions.size()));
+    end else if (sfe_tb_pkg::first_write_samples == 0) begin
+      fail("no uncontended event reached a bank, so the first write latency was not measured");
+    end else begin
+      $display("FIGURE first_write_cycles %0d", sfe_tb_pkg::first_write_longest);
+      note($sformatf("first bank write %0d to %0d cycles after the partition port (%0d to %0d after the bitmap read), over %0d uncontended events",
+                     sfe_tb_pkg::first_write_shortest, sfe_tb_pkg::first_write_longest,
+                     sfe_tb_pkg::first_write_shortest - sfe_tb_pkg::PORT_TO_READ_CYCLES,
+                     sfe_tb_pkg::first_write_longest - sfe_tb_pkg::PORT_TO_READ_CYCLES, sfe_tb_pkg::first_write_samples));
+      if (sfe_tb_pkg::first_write_longest > FIRST_WRITE_BOUND) begin
+        fail($sformatf("the first bank write came %0d cycles after the partition port, expected at most %0d",
+                       sfe_tb_pkg::first_write_longest, FIRST_WRITE_BOUND));
+      end
+    end
+
+    if (sfe_tb_pkg::pick_gap_samples == 0) begin
+      fail("no event wrote two copies into one bank, so the pick-and-clear loop was not measured");
+    end else begin
+      $display("FIGURE pick_loop_cycles %0d", sfe_tb_pkg::pick_gap_shortest);
+      note($sformatf("two copies of one event into one bank %0d cycles apart at the closest, over %0d pairs",
+                     sfe_tb_pkg::pick_gap_shortest, sfe_tb_pkg::pick_gap_samples));
+      if (sfe_tb_pkg::pick_gap_shortest > PICK_LOOP_BOUND) begin
+        fail($sformatf("the pick-and-clear loop took %0d cycles, expected at most %0d",
+                       sfe_tb_pkg::pick_gap_shortest, PICK_LOOP_BOUND));
+      end
+    end
+  endfunction
+
   function void finish_bench();
     if (finished) begin
       return;
     end
     finished = 1;
+    check_fixed_latencies();
     model.summary();
     $display("FIGURE cycles %0d", cycle);
     if (errors + model.errors == 0) begin
@@ -596,15 +633,6 @@ module sfe_tb;
     end
   endfunction
 
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1;
-      end
-    end
-    return 0;
-  endfunction
-
   function automatic void check_memories();
     int found;
     if (sfe_tb_pkg::memory_paths.size() != 40) begin
@@ -613,7 +641,7 @@ module sfe_tb;
     for (int p = 0; p < 8; p++) begin
       found = 0;
       foreach (sfe_tb_pkg::memory_paths[i]) begin
-        if (contains(sfe_tb_pkg::memory_paths[i], $sformatf("partition%0d", p))) begin
+        if (sfe_tb_pkg::contains(sfe_tb_pkg::memory_paths[i], $sformatf("partition%0d", p))) begin
           found++;
         end
       end
@@ -769,6 +797,17 @@ module sfe_tb;
       send_event(4 * word + i, random_payload());
     end
     send_write(-1, word, '0);
+    wait_quiet();
+  endtask
+
+  // The bitmap write is followed by 32 idle cycles, so the event meets no contention in any
+  // partition, and with 32 copies in each partition some bank takes copies in consecutive cycles.
+  task automatic fixed_latency_event();
+    note("one event to every consumer of an idle engine");
+    send_write(-1, 254, {96'b0, 32'hFFFFFFFF});
+    wait_sent();
+    repeat (32) @(negedge clk);
+    send_event(1016, random_payload());
     wait_quiet();
   endtask
 
@@ -967,6 +1006,7 @@ module sfe_tb;
   task automatic test_drops();
     int consumer;
     longint start;
+    int dropped_before [8];
 
     note("a ring filled to exactly 32 loses nothing");
     consumer = 37;
@@ -1054,6 +1094,52 @@ module sfe_tb;
     end
     wait_quiet();
     read_all_counters();
+
+    // The counters share one incrementer for their high bits, so a counter must wrap its low
+    // 7 bits before a carry sent to the wrong consumer shows. Partition p drops for consumer p
+    // alone, more than 128 times, so consumers 0 and 1 each drop while the other does not.
+    note("drops for one consumer in each partition, more than 128 each");
+    for (int p = 0; p < 8; p++) begin
+      send_write(p, 200, {96'b0, 32'h1 << p});
+      dropped_before[p] = model.dropped[32 * p + p];
+    end
+    wait_sent();
+    set_ready(STALL);
+    for (int i = 0; i < 220; i++) begin
+      send_event(800, random_payload());
+    end
+    wait_sent();
+    repeat (50) @(negedge clk);
+    wait_quiet();
+    for (int p = 0; p < 8; p++) begin
+      if (model.dropped[32 * p + p] - dropped_before[p] <= 128) begin
+        fail($sformatf("consumer %0d dropped %0d copies, expected more than 128", 32 * p + p, model.dropped[32 * p + p] - dropped_before[p]));
+      end
+    end
+    read_all_counters();
+
+    note("drops for every consumer, more than 128 each");
+    send_write(-1, 200, '0);
+    send_write(-1, 201, {96'b0, 32'hFFFFFFFF});
+    wait_sent();
+    set_ready(STALL);
+    for (int i = 0; i < 200; i++) begin
+      send_event(804, random_payload());
+    end
+    wait_sent();
+    repeat (50) @(negedge clk);
+    wait_quiet();
+
+    // A reply arbiter takes its lowest request when none lies above its last grant, so reading
+    // downwards one consumer at a time in each partition takes that path at every read.
+    note("every counter read from the highest consumer down, one at a time in each partition");
+    for (int c = 31; c >= 0; c--) begin
+      for (int p = 0; p < 8; p++) begin
+        send_read(32 * p + c, (p == 0) ? 32 : 0);
+      end
+    end
+    wait_quiet();
+    send_write(-1, 201, '0);
   endtask
 
   task automatic test_stall();
@@ -1169,7 +1255,7 @@ module sfe_tb;
     chosen = "";
     foreach (sfe_tb_pkg::memory_paths[i]) begin
       // a netlist names the macro inside the partition with an escaped, flattened name
-      if (contains(sfe_tb_pkg::memory_paths[i], $sformatf("partition%0d.", partition)) && contains(sfe_tb_pkg::memory_paths[i], memory)) begin
+      if (sfe_tb_pkg::contains(sfe_tb_pkg::memory_paths[i], $sformatf("partition%0d.", partition)) && sfe_tb_pkg::contains(sfe_tb_pkg::memory_paths[i], memory)) begin
         chosen = sfe_tb_pkg::memory_paths[i];
       end
     end
@@ -1452,6 +1538,11 @@ module sfe_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
 
+    // assertions held until reset
+    // Reset-pipeline registers without a reset start at random values in gate runs and can raise a
+    // false early reset that arms the assertions before the real one.
+    $assertoff(0, dut);
+
     // both resets at their minimum length from power-up, with the first
     // packet waiting for the first ready cycle in the reset test
     repeat (3) @(negedge clk);
@@ -1466,6 +1557,8 @@ module sfe_tb;
       end
     join
     wait_ready_after_reset();
+    $asserton(0, dut);
+    sfe_tb_pkg::measuring = 1;
     $display("s_axis_tready rose %0d cycles after the reset", first_ready_cycle - reset_release_cycle);
 
     case (test_name)
@@ -1480,6 +1573,7 @@ module sfe_tb;
     endcase
 
     wait_quiet();
+    fixed_latency_event();
     finish_bench();
   end
 
