@@ -26,6 +26,8 @@ T6   top        detailed route, to GDS     +10.2     0         see T7           
 T7   top        sign-off of T6             -6.8      -6.8      -30.6 at FF         n/a       see T7     SIGNOFF FAIL
 P8   partition  ECO, written before RCX    +7.2      0         +4.8                n/a       n/a        291 cells added, 12 resized
 P9   partition  sign-off of P8             +10.2     0         +4.8                n/a       0          SIGNOFF PASS, 29 checks
+T8   top        global route, new grid     +0.8      0         +1.4                0         n/a        stopped in detailed route
+P10  partition  clean rebuild, sign-off    +10.2     0         +4.8                0         0          SIGNOFF FAIL on ir alone
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -186,3 +188,20 @@ Power and IR were run again alone after that change (``signoff run signoff/sfe.t
 
 Flat timing across both levels (``make flat-timing``, ``runs/flat_timing.txt``) on the netlists and parasitics of P9 and T7 meets setup with +10.2 ps at SS and misses hold by 19.0 ps at SS and 34.2 ps at FF in every mode. The scan flush passes all 36 chains of the top and the 4 of the partition on the final netlists (``runs/scan_flush.txt``).
 
+
+T8, the top's scripted grid and clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T8 built the top again from the floorplan with the grid and clock distribution described in *Physical design of the top*. Its grid placed 309 spine M5 straps, moved 137 of them clear of partition pins and left none out, and ``check_power_grid`` found every strap connected. Placement met setup by 18.1 ps, as T4 did.
+
+After the clock tree the top's registers were clocked 947 to 983 ps after the clock pin at SS, with a median of 962 ps and a single register at 872 ps, against 829 to 1,213 ps in T5. The partitions' clock pins were reached at 666 to 680 ps, which with the 300 ps of the partition's slow view puts their registers near 970 ps. The ingress capture registers lay at 951 to 955 ps and the egress output registers at 960 to 967 ps. Hold repair added 1,586 buffers with the tree and 1,189 at global routing, 2,775 in all against 3,162 in T6. Global routing had no overflow, and its repair added 682 buffers and left setup at +0.8 ps and hold at +1.4 ps. Detailed routing reported 18,087 violations after its first iteration, 21 minutes in. The run was stopped there, so T8 has no routed result.
+
+P10, the partition rebuilt and signed off in the steady window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was empty again, so the partition was built from RTL through its ECO, swap, stream and views (``make partition-stream partition-abstract``, eight threads a stage) in 2 hours 47 minutes beside the top's first stages. It gave the same database as P8, with the same setup miss of -8.7 ps before the ECO and the same hold buffer counts. Its whole sign-off (``signoff run signoff/sfe_partition.toml --record -j 6``, 16 minutes) now takes its power from the steady window and runs the bench that measures the fixed latencies. Setup (+10.2 ps), hold (+4.8 ps), DRC, LVS, equivalence, gate-level runs, mutants and the rest pass, and the first bank write comes 7 cycles after the port and the pick-and-clear loop closes in 1. Power is 40.65 mW against 30.52 mW in the ring fill, and IR fails::
+
+    FAIL  ir           1 of 2 items passed, 823 s
+            fail drop/VDD: 0.61286 % (at most 0.6), 4.29 mV at clkbuf_leaf_80_clk_regs (169.398, 87.75)
+
+The drop lies in the 20 um channel between banks 2 and 3, where the grid is the regular one. A VDD M5 strap runs 1 um from the cell and the M7 pair is 10.8 um apart. The 33% more power of the steady window raised the drop from the 0.438% of P9. A denser M6 or M7 grid would cure it, but it is a change to the partition's floorplan and a new partition run, which was not made here. The row stands in ``signoff/pending``.

@@ -29,16 +29,18 @@ sfe,setup_slack_ns,-0.006785
 sfe,synth_cells,24355
 sfe,timed_endpoints,68052
 sfe,wire_length_um,816596
-sfe_partition,bench_cycles,6565
+sfe_partition,bench_cycles,6722
 sfe_partition,bench_drain_wait_cycles,254
 sfe_partition,bench_egress_copies_per_cycle,4
 sfe_partition,bench_even_event_cycles,8
 sfe_partition,bench_even_event_cycles_draining,8
 sfe_partition,bench_events_before_stall,17
+sfe_partition,bench_first_write_cycles,7
 sfe_partition,bench_idle_latency_cycles,21
 sfe_partition,bench_north_backlog_copies_per_cycle,4
 sfe_partition,bench_one_bank_pair_cycles,33
 sfe_partition,bench_one_bank_pair_cycles_draining,33
+sfe_partition,bench_pick_loop_cycles,1
 sfe_partition,bench_power_from_ns,1178.61
 sfe_partition,bench_power_to_ns,1414.79
 sfe_partition,bench_reset_first_copy_cycles,322
@@ -54,7 +56,7 @@ sfe_partition,excepted_endpoints,0
 sfe_partition,exceptions,3
 sfe_partition,hold_slack_ns,0.004816
 sfe_partition,period_ns,0.941176
-sfe_partition,power_mw,30.5216
+sfe_partition,power_mw,40.6504
 sfe_partition,setup_slack_ns,0.010185
 sfe_partition,synth_cells,25737
 sfe_partition,timed_endpoints,43031
