@@ -199,7 +199,7 @@ After the clock tree the top's registers were clocked 947 to 983 ps after the cl
 P10, the partition rebuilt and signed off in the steady window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build folder was empty again, so the partition was built from RTL through its ECO, swap, stream and views (``make partition-stream partition-abstract``, eight threads a stage) in 2 hours 47 minutes beside the top's first stages. It gave the same database as P8, with the same setup miss of -8.7 ps before the ECO and the same hold buffer counts. Its whole sign-off (``signoff run signoff/sfe_partition.toml --record -j 6``, 16 minutes) now takes its power from the steady window and runs the bench that measures the fixed latencies. Setup (+10.2 ps), hold (+4.8 ps), DRC, LVS, equivalence, gate-level runs, mutants and the rest pass, and the first bank write comes 7 cycles after the port and the pick-and-clear loop closes in 1. Power is 40.65 mW against 30.52 mW in the ring fill, and IR fails::
+The build folder was empty again, so the partition was built from RTL through its ECO, swap, stream and views (``make partition-stream partition-abstract``, eight threads a stage) in 2 hours 47 minutes beside the top's first stages. The flow's final report gave the same setup miss as P6 before the ECO (-8.7 ps), and sign-off's timing, size and wire length figures after it equal those of P9. Its whole sign-off (``signoff run signoff/sfe_partition.toml --record -j 6``, 16 minutes) now takes its power from the steady window and runs the bench that measures the fixed latencies. Setup (+10.2 ps), hold (+4.8 ps), DRC, LVS, equivalence, gate-level runs, mutants and the rest pass, and the first bank write comes 7 cycles after the port and the pick-and-clear loop closes in 1. Power is 40.65 mW against 30.52 mW in the ring fill, and IR fails::
 
     FAIL  ir           1 of 2 items passed, 823 s
             fail drop/VDD: 0.61286 % (at most 0.6), 4.29 mV at clkbuf_leaf_80_clk_regs (169.398, 87.75)
