@@ -24,7 +24,7 @@ clean:
 signoff-partition: partition-abstract partition-stream
 	signoff run signoff/sfe_partition.toml --out build/signoff/sfe_partition
 
-signoff-top: signoff-partition top-final
+signoff-top: signoff-partition top-stream
 	signoff run signoff/sfe.toml --out build/signoff/sfe
 
 signoff: signoff-top

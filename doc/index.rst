@@ -10,3 +10,4 @@ The subscription fan-out engine copies each normalized market-data event to the 
    interface
    design_review
    integration
+   physical

@@ -357,8 +357,8 @@ The run ``+test=workload`` is the power virus. It prints the following figures.
 Figure                                Meaning
 ====================================  ================================================================
 ``egress_copies_per_cycle``           copies per cycle at egress over the steady state, at least 3.99
-``power_from_ns``, ``power_to_ns``    the ring-fill window, used for power and IR
-``steady_from_ns``, ``steady_to_ns``  the steady-state window, used for the throughput figure
+``power_from_ns``, ``power_to_ns``    the ring-fill window, read by the combined IR tile map
+``steady_from_ns``, ``steady_to_ns``  the steady-state window, used for power, IR and the throughput figure
 ====================================  ================================================================
 
 The project's own scripts cover what sign-off does not measure: a scan flush through every chain on the final netlists, a four-state simulation in which no control output is unknown after reset, flat timing across both levels, the combined IR tile map, and the floorplan and SLVT targets (SLVT at most 35% of cells at each level).

@@ -1,9 +1,9 @@
 # the top's signed-off run: its database, DEF, netlist and GDS where the run kept it, and sign-off's parasitics
-HANDOFF_TOP_RUN ?= $(TOP_RESULTS)
-HANDOFF_TOP_DATABASE ?= $(HANDOFF_TOP_RUN)/6_final.odb
-HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_RUN)/6_final.def
-HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RUN)/6_final.v
-HANDOFF_TOP_GDS ?= $(wildcard $(HANDOFF_TOP_RUN)/6_final.gds)
+HANDOFF_TOP_RUN ?= $(TOP_ECO)
+HANDOFF_TOP_DATABASE ?= $(HANDOFF_TOP_RUN)/8_names.odb
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_RUN)/8_names.def
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RUN)/8_names.v
+HANDOFF_TOP_GDS ?= $(wildcard $(HANDOFF_TOP_RUN)/sfe.gds)
 HANDOFF_TOP_PARASITICS ?= build/signoff/sfe/parasitics
 
 # the partition's signed-off ECO database and the views written from it

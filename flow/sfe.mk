@@ -62,7 +62,11 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-bumps top-check top-check-faults top-picture top-picture-routed
+TOP_ECO := $(TOP_WORK)/eco
+TOP_ECO_CORES ?= 8
+TOP_SIGNOFF_VIEWS ?= build/sfe_partition/views
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
 
 top-synth: partition-early-abstract
 	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
@@ -84,7 +88,34 @@ top-route: top-grt
 	$(call top_stage,route,grt,$(TOP_ROUTE_VARIABLES),$(TOP_ROUTE_FILES),clean_finish,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route partition-stream
-	$(call top_stage,final,route,$(TOP_FINAL_VARIABLES),$(TOP_FINAL_FILES),clean_finish,do-final do-gds)
+	$(call top_stage,final,route,$(TOP_FINAL_VARIABLES),$(TOP_FINAL_FILES),clean_finish,do-final)
+
+# the closing ECO repairs the routed top against the views that sign-off reads
+top-eco: top-final partition-abstract
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) eco final $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
+		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco.tcl constraints/sfe_func.sdc $(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib; then \
+		rm -rf $(TOP_ECO) && \
+		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+		$(TOP_STAGE) stamp $(TOP_STAGES) eco; \
+	fi
+
+top-stream: top-eco partition-stream
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream eco $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
+		flow/sfe/names.tcl flow/sfe/stream.tcl flow/lib/split_short_segments.py $(TOP_PARTITION_GDS); then \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
+		$(TOP_STAGE) stamp $(TOP_STAGES) stream; \
+	fi
+
+# insertion delay of the top's registers and the partitions' clock pins at SS and FF, one session a corner
+top-clock-figures: top-eco
+	for corner in slow fast; do \
+		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/sfe/clock_figures.tcl \
+			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO))/7_eco.odb \
+			CLOCK_SPEF=$(abspath $(TOP_ECO))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO))/clock_$$corner.txt || exit 1; \
+		cat $(TOP_ECO)/clock_$$corner.txt; \
+	done
 
 # reports for one stage, 3_place by default, without rebuilding it
 TOP_REPORT_STAGE ?= 3_place
@@ -110,6 +141,6 @@ top-check-faults: top-place
 top-picture: top-place
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/sfe/picture.tcl
 
-top-picture-routed: top-final
-	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
+top-picture-routed: top-stream
+	klayout -zz -rd gds=$(TOP_ECO)/sfe.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
 		-r flow/lib/gds_picture.py

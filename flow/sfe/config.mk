@@ -75,3 +75,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/sfe/global_route.tcl
 export PARTITION_GDS ?= $(TOP_ROOT)/build/sfe_partition/flow/results/asap7/sfe_partition/base/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/sfe/final_report.tcl
+
+# eco
+# the routed top is repaired against the partition views that sign-off reads
+
+export ECO_SOURCE = $(RESULTS_DIR)/6_final.odb
+export ECO_SPEF = $(RESULTS_DIR)/6_final.spef
+export ECO_DIR = $(TOP_ROOT)/build/sfe/eco
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 8
+export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

@@ -1,0 +1,184 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set output $::env(ECO_DIR)
+file mkdir $output
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# timing on the extracted layout
+# scan_en stays free, as in the flow, so that repair sees the shift paths as well as the functional ones
+set ::clock_tree_built 1
+source $::env(CTS_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc report_eco_timing {label} {
+  puts "eco $label"
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  report_tns -digits 4
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+report_eco_timing before
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 4
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 4
+
+# cells as routed
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# slew, capacitance and fanout
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+# setup and hold
+# pin swaps and buffer removal would change cells that keep their master, which the reroute below would miss
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+
+# hold endpoints left by repair_timing
+set hold_buffer $::env(ECO_HOLD_BUFFER)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_full_name [$path pin]]
+    if {[llength [get_ports -quiet $endpoint]] == 0} {
+      lappend endpoints $endpoint
+    }
+  }
+  if {[llength $endpoints] == 0} {
+    break
+  }
+  foreach endpoint [lsort -unique $endpoints] {
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $endpoint] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+  }
+}
+puts "eco: $count hold buffers inserted at endpoints"
+
+# legalize the changed cells alone
+set changed {}
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      dict set statuses $name PLACED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# reroute the touched nets
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets rerouted"
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -end_incremental -congestion_report_file $output/congestion.rpt
+
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# a pin that a new cell leaves without an access point stops the router (DRT-1231), also on a net
+# that the ECO did not touch, so that net's wires are removed and the route is run again
+set route_log $output/7_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $output/7_eco_drc.rpt -output_maze $output/maze.log -verbose 1 {*}$route_args]} message]} {
+    break
+  }
+  set channel [open $route_log r]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 4} {
+    error "eco: detailed_route stopped with $message"
+  }
+  global_route -start_incremental
+  foreach {match pin} $pins {
+    set name [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm $name]
+    }
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: attempt $attempt, [$net getName] rerouted for $pin"
+  }
+  global_route -end_incremental -congestion_report_file $output/congestion_$attempt.rpt
+}
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+check_antennas -report_file $output/7_eco_antennas.rpt
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations violations after detailed_route"
+if {$violations > 0} {
+  error "ECO routing has $violations violations, see $output/7_eco_drc.rpt"
+}
+
+# database and netlist
+# they are written before extraction, which drops the router's min-area patches from the wires
+write_db $output/7_eco.odb
+write_def $output/7_eco.def
+write_verilog $output/7_eco.v -remove_cells [find_physical_only_masters]
+
+# timing on the new extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output/7_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $output/7_eco.spef
+}
+report_eco_timing after
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 4
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 4
