@@ -51,3 +51,23 @@ partition tree                    a matched tree from the middle to the eight pa
 Each tap drives its clock gates directly and its ungated registers through a buffer of their own. Nearly all of the top's registers lie behind 73 clock gates of 135 to 145 registers each, so each gate and each tap's ungated registers form a group whose local tree the tree builder balances on its own.
 
 After the tree, ``flow/sfe/clock.tcl`` trims the groups and the two branches. It delays each group by one buffer at a time at its root until its mean arrival lies within 10 ps of the 90th percentile of the groups' means. It then lengthens the delay chain of the earlier branch until the partitions' registers, at the insertion delay that the partition's slow view gives (300 ps), lie within 12 ps of the top's registers.
+
+The tree step estimates clock wires on M5 and placed the top's registers at 947 to 983 ps at SS. On the extracted layout of T9 they lie about 280 ps earlier, and the partitions' registers land later than the top's, because the tree step balanced the two branches on the estimated wire delays.
+
+================================  ========================  ========================
+Figure, T9 routed, flow's RCX     SS                        FF
+================================  ========================  ========================
+top registers, min to max         615.7 to 706.0 ps         372.9 to 426.6 ps
+top registers, median             680.5 ps                  410.3 ps
+spread                            90.3 ps                   53.6 ps
+partition clock pins              412.5 to 437.3 ps         250.4 to 265.5 ps
+partition view insertion          301.0 ps                  205.1 ps
+partition registers               713.5 to 738.4 ps         455.5 to 470.6 ps
+================================  ========================  ========================
+
+The figures come from ``make top-clock-figures``, one session a corner, here run on T9's final database and the flow's extraction before the ECO. T5's stock tree spread the top's registers over 829 to 1,213 ps at SS. The partitions' registers now come 33 to 58 ps after the top's median at SS and 45 to 60 ps at FF, which the next tree should take out by aiming the partition branch at the extracted rather than the estimated delay.
+
+Hold buffers
+------------
+
+T9 carries 2,962 hold buffers, against 3,162 in T6. The ingress paths take 1,049 of them. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. The mergers take 1,609, on the paths from the partitions' drain outputs. A clock pin nearer the spine's middle would shorten the tree and cut both counts.

@@ -39,6 +39,40 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# scan output buffers
+# a scan_out pin is driven alone by a buffer, because a chain's last flop can also feed core logic on the pin's net
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver ne "" && [string match BUFx* [$driver getName]] && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  regexp {\[(\d+)\]} [$bterm getName] -> bit
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$bit]
+  set port_net [odb::dbNet_create $block scan_out_port_$bit]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$bterm getName] buffered by [$buffer getName]"
+}
+
 # slew, capacitance and fanout
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
