@@ -28,6 +28,8 @@ P8   partition  ECO, written before RCX    +7.2      0         +4.8             
 P9   partition  sign-off of P8             +10.2     0         +4.8                n/a       0          SIGNOFF PASS, 29 checks
 T8   top        global route, new grid     +0.8      0         +1.4                0         n/a        stopped in detailed route
 P10  partition  clean rebuild, sign-off    +10.2     0         +4.8                0         0          SIGNOFF FAIL on ir alone
+T9   top        detailed route, to 6_final +69.0     0         -19.0               0         0          35,074 cells of its own
+T10  top        sign-off of T9 before ECO  met       0         -9.0                n/a       unfinished electrical, slack fail
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -205,3 +207,37 @@ The build folder was empty again, so the partition was built from RTL through it
             fail drop/VDD: 0.61286 % (at most 0.6), 4.29 mV at clkbuf_leaf_80_clk_regs (169.398, 87.75)
 
 The drop lies in the 20 um channel between banks 2 and 3, where the grid is the regular one. A VDD M5 strap runs 1 um from the cell and the M7 pair is 10.8 um apart. The 33% more power of the steady window raised the drop from the 0.438% of P9. A denser M6 or M7 grid would cure it, but it is a change to the partition's floorplan and a new partition run, which was not made here. The row stands in ``signoff/pending``.
+
+T9, the top rebuilt with a 5 um mesh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T9 is T8's top built again from RTL, against the partition of P10, with the M8 and M9 mesh at a 5 um pitch instead of 10 um. The grid step removed 76 partial M7 to M8 vias along the south partitions' top edge, where an M8 strap overhangs the partition (PDN-0195), and regenerated the bump sources to 480 on VDD and 369 on VSS. Placement (+18.1 ps) and the clock tree gave T8's figures again, with 1,586 hold buffers. Global routing had no overflow, with M2 at 36.9% and M4 at 31.9% of their tracks. Its repair added 657 slew buffers and 1,376 hold buffers and left setup at -0.3 ps and hold at +0.4 ps. Detailed routing reached 0 violations in 6 iterations and 74 minutes at eight threads::
+
+    [INFO DRT-0199]   Number of violations = 17675.
+    [INFO DRT-0199]   Number of violations = 2624.
+    [INFO DRT-0199]   Number of violations = 1804.
+    [INFO DRT-0199]   Number of violations = 106.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report gave +69.0 ps of setup and -19.0 ps of hold at FF on a scan shift path from ``merger1`` to ``merger2``, which the flow's constraints leave free. The top holds 35,074 cells of its own (``make cell-breakdown``), 2,962 of them hold buffers against 3,162 in T6. They sit at the mergers (1,609), which take the partitions' drain outputs, at the ingress registers (1,049) and at egress (273). The ingress paths carry their buffers because the input delays count from a register near the mean arrival, about 960 ps down the tree at SS, and the 5% derates act on that reference and on the capture register's clock without a common path between them.
+
+Power and IR alone on this database (``signoff run`` of a copy of ``signoff/sfe.toml`` naming it, ``--only lock,design,bench,power,ir``) gave 355.9 mW in the steady window and a static drop of 1.23% (8.63 mV) on VDD at ``clkbuf_3_1_0_bus_stage1.data_clock`` (317.0, 132.0) um and 1.37% (9.56 mV) on VSS at the east end (833.3, 142.0) um, against the top's 1.8%. T7 dropped 2.38% on VDD at the same activity. The first such run stopped in sign-off's netlist reader, because the scripted clock distribution names each buffer's output net after the buffer. ``flow/sfe/names.tcl`` now renames those 467 nets before the netlist and the GDS are written.
+
+The closing ECO (``make top-eco``) found 322 pins over the slew limit at SS and -15.0 ps of hold, added 419 slew buffers and 54 hold buffers and rerouted the 851 nets that they touched. Its detailed route stopped after 20 minutes on a pin that it had not touched::
+
+    [ERROR DRT-1231] Pin merger2.north_queue.storage_entry\[1\].stored\[31\]$_DFF_P_/SE does not have access point
+
+The ECO now removes the wires of such a pin's net and runs the route again.
+
+T10, sign-off of T9 before its closing ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the ECO ran, T9's final database with its nets renamed and a GDS streamed from it went through a whole sign-off of a copy of ``signoff/sfe.toml`` naming them (``-j 6``). Equivalence, LVS, routing, the grid, macros, crossings, clocks, constraints, exceptions, parasitics, corners, power, IR, the bench, coverage and all 19 gate-level runs pass. The port registers' skew and the reset block's clock slew, which failed in T7, pass. Two checks fail, and both are the ECO's work:
+
+* electrical: 361 pins over the 320 ps slew limit at SS (worst 473 ps at ``_21240_/A``), and ``scan_out[2]`` and ``scan_out[3]`` meet logic without a port buffer. The ECO now buffers each scan output, as the partition's does.
+* slack: setup meets at every corner in every mode. Hold misses by 9.0 ps at FF on 42 scan inputs, the worst from ``merger2.north_queue.write_select[2]`` to ``egress1.spine_stage[1].stage_item[31]``, and by 2.9 ps at TT on one.
+
+DRC and mutants had not finished when these figures were committed.
+
+The combined IR tile map on T9 and P10 (``make ir-map`` with the top's two windows from T9's power and IR runs, ``runs/ir_tile_map_after.txt`` and ``runs/ir_tile_map_after.png``) passes at 14.30 mV (2.04%) on VDD and 17.13 mV (2.45%) on VSS against 21.0 mV, each instance at its higher drop of the two windows. T7's map in the same form (``runs/ir_tile_map_before.txt``) gave 25.00 mV (3.57%) and 20.75 mV (2.96%).

@@ -2,42 +2,50 @@
 
 The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a market-data network interface card. It takes normalized 128-bit events on one AXI4-Stream port and delivers a copy of each event to every consumer subscribed to its instrument, on four 128-bit AXI4-Stream egress ports. It is built in ASAP7 at 1.0625 GHz (941.176 ps at SS, 0.63 V, 100 C) as eight copies of one hardened partition (`sfe_partition`, 32 consumers and five 256x128 SRAMs each) under a top level that decodes in-band configuration, broadcasts events over a credit-controlled bus, merges the partitions onto the egress ports and holds the test access port.
 
-![The routed partition: four ring banks and the bitmap SRAM against the north edge, logic in the centre and two channels, pins on the south edge](runs/sfe_partition_routed.png)
+![The routed top: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-The partition is signed off (SIGNOFF PASS). The top is not. The status below is that of the commit that holds this file.
+Neither level is signed off. The partition passes every sign-off check but its IR drop, which misses by 0.013 points in the steady window that the power checks now use. The top is routed with no router violation, and its closing ECO is the last stage before its whole sign-off. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF FAIL, 15 checks pass | P9, T7 in `runs/` |
-| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: -6.8 ps, one ingress endpoint | P9, T7 |
-| Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: -22.5 ps at SS and -30.6 ps at FF, 27 endpoints | P9, T7 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on ir alone, 28 checks pass; top: not signed off; T9 before its ECO fails electrical and slack, with drc and mutants unfinished at this commit | P10, T10 |
+| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: met at every corner in every mode, +69.0 ps in the flow's final report | P10, T9, T10 |
+| Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: -9.0 ps on 42 scan-in endpoints before the ECO | P10, T10 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
 | Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P9 |
-| Top channels | at most 12 um | 6.48 um | T4, `make top-check` |
-| SLVT share | at most 35% per level | partition 6.7%, top 2.5% | `make slvt`, P9, T6 |
-| Static IR drop inside a partition | 0.6% at power-virus power | 0.438% (3.07 mV) | P9 |
-| Combined IR drop | 3% at 1.25 times power-virus power | 2.85% on VDD and 2.21% on VSS, from the ring-fill window alone; the top alone drops 1.85% against its 1.8% share | `make ir-map`, T7 | `make ir-map` |
-| SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW, total 30.5 mW | P9 |
-| Egress throughput | 4 copies per cycle | 4.00 | `+test=workload` |
-| Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | `+test=throughput` |
-| Port to first bank write | at most 7 cycles | 7 by the pipeline's registers; the bench does not measure it | `doc/integration.rst` |
-| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists, with a fault found in every partition | P9 (gatesim) |
-| Scan shift | every chain | 4 partition chains and 36 top chains flushed on the final netlists | `make scan-flush` |
-| Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P9 |
-| Top size | about 16,000 cells of its own | 24,355 after synthesis, 35,122 routed; 214,163 logic cells over both levels | T7 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, for two draws; 96.7% at the partition | `.ci/run`, P9 |
+| Top channels | at most 12 um | 6.48 um | T9, `make top-check` |
+| SLVT share | at most 35% per level | partition 6.7%, top 2.3% | `make slvt`, P10, T9 |
+| Static IR drop inside a partition | 0.6% at power-virus power | 0.613% (4.29 mV) on VDD in the steady window, 0.438% in the ring fill | P10, P9 |
+| Static IR drop of the top alone | its 1.8% share | 1.23% on VDD and 1.37% on VSS, against 2.38% in T7 | T9 |
+| Combined IR drop | 3% at 1.25 times power-virus power | 2.04% on VDD and 2.45% on VSS, each instance at its higher drop of the two windows, against 3.57% and 2.96% for T7 | `make ir-map`, T9 and P10 |
+| Power on the power virus, steady window | within the limits | partition 40.65 mW, top 355.9 mW | P10, T9 |
+| SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW in the ring fill | P9 |
+| Egress throughput | 4 copies per cycle | 4.00 | P10, `+test=workload` |
+| Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | P10, `+test=throughput` |
+| Port to first bank write | at most 7 cycles | 7, measured in every bench run at both levels | P10, `first_write_cycles` |
+| Pick-and-clear loop | one cycle | 1, measured in every bench run at both levels | P10, `pick_loop_cycles` |
+| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists, with a fault found in every partition; all 19 gate-level runs pass on the routed top | P10, T10 (gatesim) |
+| Scan shift | every chain | 4 partition chains and 36 top chains flushed on the final netlists of P9 and T7; not yet run on T9 | `make scan-flush` |
+| Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P10, `make cell-breakdown` |
+| Top size | about 16,000 cells of its own | 24,355 after synthesis, 35,074 routed, 2,962 of them hold buffers | T9, `make cell-breakdown` |
+| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P10, `.ci/run` |
+| CI | about 20 minutes | 862 s in a clean clone with an empty HOME | `.ci/run` |
 
 ## Status
 
-The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes (three lanes gave a larger ring engine). The bench passes all nine runs at both levels, the partition's gate-level runs pass on its synthesized and routed netlists, and the mutant and coverage bars are met.
+The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes. The bench passes all nine runs at both levels and measures the fixed latencies in each, the partition's gate-level runs pass on its synthesized and routed netlists, and the mutant and coverage bars are met.
 
-The partition is routed, closed by a scripted ECO on its routed database and signed off: its whole sign-off run passes every check, among them equivalence, DRC, LVS, routing, the power grid, IR drop, power, slack in every mode and corner, gate-level simulation and mutants. The top is placed, clock-tree built and routed to GDS against views of the partition, with the eight partitions merged into its layout (T6). Its first whole sign-off run (T7) fails. Its spine M5 straps cover some partition pins, which leaves 124 M5 shorts and spacing faults. It misses setup by 6.8 ps and hold by up to 30.6 ps, mostly where its clock tree, rooted at the west end of an 834 um spine, spreads the port registers over more than the port skew allows. It also has slew faults after routing, TAP port delays set against the wrong reference, unlisted crossings and constant outputs, and gate runs of the routed netlist that stop on an assertion. The next top run starts from a grid that keeps the straps off the partition pins and a tree that narrows the spread. Every open item is listed in `signoff/pending`.
+The partition was rebuilt from RTL in P10 and gave P9's database again. Its sign-off passes equivalence, DRC, LVS, routing, the grid, power, slack in every mode and corner, gate-level simulation and mutants. Its IR drop fails at 0.613% against 0.6%, because the steady window, which draws 33% more power than the ring fill, is now the window that the power checks use. Curing it needs a denser M6 or M7 grid in the partition, which is a new partition run from its floorplan.
 
-Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, whose depths follow from their loops. Both are below the ceilings of the specification's limits.
+The top was rebuilt in T9 with a power grid that keeps its straps off the partition pins and a 5 um M8 and M9 mesh, and with a scripted clock distribution that clocks its registers within 36 ps of each other at SS against about 380 ps before. It routed with no violation, and its own IR drop fell from 2.38% to 1.37%. Its sign-off before the closing ECO (T10) passes equivalence, LVS, routing, clocks, the grid, crossings, constraints, IR, power and all gate-level runs, and fails on slew after routing, two unbuffered scan outputs and 9 ps of hold on scan inputs, which the closing ECO repairs. That ECO had not finished at this commit, so the top's whole sign-off on its final database has not been run.
 
-Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share and the floorplan checks.
+The top carries 2,962 hold buffers, not well below the 3,162 of T6 as planned. Most sit on the ingress paths, where the input delays count from a register about 960 ps down the clock tree and the derates act on both clock paths without a common part, and at the mergers, which take the partitions' drain outputs. A shorter tree, with the clock pin nearer the spine's middle, would cut both. Every open item is listed in `signoff/pending`.
+
+Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, whose depths follow from their loops, and by its hold buffers. Both are below the ceilings of the specification's limits. Release 1.0 has not been made, since neither level passes sign-off.
+
+Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks and the cell breakdown.
 
 ## RTL freeze
 
@@ -63,7 +71,12 @@ The project needs these tools, all installed on the build machine and used where
 | `make partition-stream` | the partition's closing ECO on the routed database (`flow/sfe_partition/eco.tcl`) and the GDS that sign-off reads |
 | `make partition-abstract` | the partition's LEF and one Liberty view per corner from the ECO's database, each written in a session of its own |
 | `make top-place` | the top from RTL to placement, against views of the partition taken after its clock tree |
-| `make top-final` | the top's clock tree, routing and GDS, against views of the routed partition, with the partition's GDS merged in |
+| `make top-final` | the top's clock tree, routing and final report, against views of the routed partition |
+| `make top-eco` | the top's closing ECO on its routed database (`flow/sfe/eco.tcl`) |
+| `make top-stream` | the top's nets renamed apart from its instances and its GDS with the partitions merged in, which sign-off reads |
+| `make top-clock-figures` | insertion delay of the top's registers and the partitions' clock pins at SS and FF |
+| `make cell-breakdown` | each level's cells by class, against the planned counts |
+| `make handoff`, `make handoff-check` | the views for chip integration, built from the final databases and read back |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts |
 
 `build/` holds every result and is never committed. A stage is rebuilt when the content of its inputs changes, as recorded by `flow/lib/stage.tcl`.
