@@ -241,3 +241,7 @@ While the ECO ran, T9's final database with its nets renamed and a GDS streamed 
 DRC and mutants had not finished when these figures were committed.
 
 The combined IR tile map on T9 and P10 (``make ir-map`` with the top's two windows from T9's power and IR runs, ``runs/ir_tile_map_after.txt`` and ``runs/ir_tile_map_after.png``) passes at 14.30 mV (2.04%) on VDD and 17.13 mV (2.45%) on VSS against 21.0 mV, each instance at its higher drop of the two windows. T7's map in the same form (``runs/ir_tile_map_before.txt``) gave 25.00 mV (3.57%) and 20.75 mV (2.96%).
+
+Flat timing across both levels (``make flat-timing`` on T10's and P10's sign-off netlists and parasitics, ``runs/flat_timing.txt``) meets setup with +10.2 ps at SS and misses hold by 0.6 ps at SS and 15.3 ps at FF in every mode, against 19.0 and 34.2 ps for T7. The worst at FF is ``m_axis2_tready`` into ``egress2.extra_valid``, whose register is clocked 102 ps after the reference register that the flat run takes at the mean of both levels' registers. The scan flush passes all 36 chains of the top and the 4 of the partition on these netlists (``make scan-flush``).
+
+The ECO was run once more with the retry. Its second attempt rerouted the net of the stuck pin, a branch of ``scan_en``, and the router's first iteration then reported 26,660 violations over the die, so the run was stopped. The routed top has therefore no closing ECO yet, and its whole sign-off on a final database has not been run.

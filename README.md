@@ -13,6 +13,7 @@ Neither level is signed off. The partition passes every sign-off check but its I
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on ir alone, 28 checks pass; top: not signed off; T9 before its ECO fails electrical and slack, with drc and mutants unfinished at this commit | P10, T10 |
 | Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: met at every corner in every mode, +69.0 ps in the flow's final report | P10, T9, T10 |
 | Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: -9.0 ps on 42 scan-in endpoints before the ECO | P10, T10 |
+| Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold -0.6 ps at SS and -15.3 ps at FF, against -19.0 and -34.2 ps for T7 | `make flat-timing`, T10 and P10 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
 | Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P9 |
 | Top channels | at most 12 um | 6.48 um | T9, `make top-check` |
@@ -27,7 +28,7 @@ Neither level is signed off. The partition passes every sign-off check but its I
 | Port to first bank write | at most 7 cycles | 7, measured in every bench run at both levels | P10, `first_write_cycles` |
 | Pick-and-clear loop | one cycle | 1, measured in every bench run at both levels | P10, `pick_loop_cycles` |
 | BIST on the final netlist | passes | passes on the synthesized and routed partition netlists, with a fault found in every partition; all 19 gate-level runs pass on the routed top | P10, T10 (gatesim) |
-| Scan shift | every chain | 4 partition chains and 36 top chains flushed on the final netlists of P9 and T7; not yet run on T9 | `make scan-flush` |
+| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P10 and of T9 before its ECO | `make scan-flush` |
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P10, `make cell-breakdown` |
 | Top size | about 16,000 cells of its own | 24,355 after synthesis, 35,074 routed, 2,962 of them hold buffers | T9, `make cell-breakdown` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P10, `.ci/run` |
