@@ -4,13 +4,13 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 ![The routed top: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Neither level is signed off. The partition passes every sign-off check but its IR drop, which misses by 0.013 points in the steady window that the power checks now use. The top is routed with no router violation, and its closing ECO is the last stage before its whole sign-off. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
+Neither level is signed off. The partition passes every sign-off check but its IR drop, which misses by 0.013 points in the steady window that the power checks now use. The top is routed with no router violation, and its closing ECO, which stopped in its detailed route, is the open stage before its whole sign-off. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on ir alone, 28 checks pass; top: not signed off; T9 before its ECO fails electrical and slack, with drc and mutants unfinished at this commit | P10, T10 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on ir alone, 28 checks pass; top: not signed off; T9 before its ECO passes 21 checks, DRC and LVS among them, and fails electrical, slack and levels | P10, T10 |
 | Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition: +10.2 ps; top: met at every corner in every mode, +69.0 ps in the flow's final report | P10, T9, T10 |
 | Hold at FF, 8 ps uncertainty | met in every mode | partition: +4.8 ps; top: -9.0 ps on 42 scan-in endpoints before the ECO | P10, T10 |
 | Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold -0.6 ps at SS and -15.3 ps at FF, against -19.0 and -34.2 ps for T7 | `make flat-timing`, T10 and P10 |
@@ -40,7 +40,7 @@ The RTL of both levels, the reference model and the self-checking testbench are 
 
 The partition was rebuilt from RTL in P10 and gave P9's database again. Its sign-off passes equivalence, DRC, LVS, routing, the grid, power, slack in every mode and corner, gate-level simulation and mutants. Its IR drop fails at 0.613% against 0.6%, because the steady window, which draws 33% more power than the ring fill, is now the window that the power checks use. Curing it needs a denser M6 or M7 grid in the partition, which is a new partition run from its floorplan.
 
-The top was rebuilt in T9 with a power grid that keeps its straps off the partition pins and a 5 um M8 and M9 mesh, and with a scripted clock distribution that clocks its registers within 36 ps of each other at SS against about 380 ps before. It routed with no violation, and its own IR drop fell from 2.38% to 1.37%. Its sign-off before the closing ECO (T10) passes equivalence, LVS, routing, clocks, the grid, crossings, constraints, IR, power and all gate-level runs, and fails on slew after routing, two unbuffered scan outputs and 9 ps of hold on scan inputs, which the closing ECO repairs. That ECO had not finished at this commit, so the top's whole sign-off on its final database has not been run.
+The top was rebuilt in T9 with a power grid that keeps its straps off the partition pins and a 5 um M8 and M9 mesh, and with a scripted clock distribution that clocks its registers within 36 ps of each other at SS against about 380 ps before. It routed with no violation, and its own IR drop fell from 2.38% to 1.37%. Its sign-off before the closing ECO (T10) passes equivalence, DRC, LVS, routing, clocks, the grid, crossings, constraints, IR, power, mutants and all gate-level runs, and fails on slew after routing, two unbuffered scan outputs and 9 ps of hold on scan inputs, which the closing ECO repairs. That ECO stopped twice in its detailed route, once on a pin left without an access point and once at 26,660 violations after rerouting that pin's scan_en branch, so the top has no closing ECO yet and no sign-off on a final database.
 
 The top carries 2,962 hold buffers, not well below the 3,162 of T6 as planned. Most sit on the ingress paths, where the input delays count from a register about 960 ps down the clock tree and the derates act on both clock paths without a common part, and at the mergers, which take the partitions' drain outputs. A shorter tree, with the clock pin nearer the spine's middle, would cut both. Every open item is listed in `signoff/pending`.
 
