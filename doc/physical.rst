@@ -16,8 +16,8 @@ M2     followpins             0.018 um  0.54 um   every row of the spine
 M5     vertical straps        0.12 um   2.7 um    alternating VDD and VSS, each moved clear of partition pins
 M6     horizontal straps      0.288 um  5.4 um    a VDD and VSS pair, the first 1.8 um inside the spine
 M7     vertical straps        0.544 um  10.8 um   a VDD and VSS pair
-M8     horizontal mesh        1.6 um    5 um      a VDD and VSS pair over the whole die
-M9     vertical mesh          1.6 um    5 um      a VDD and VSS pair aligned to the bumps
+M8     horizontal mesh        1.5 um    5 um      a VDD and VSS pair over the whole die
+M9     vertical mesh          1.5 um    5 um      a VDD and VSS pair aligned to the bumps
 =====  =====================  ========  ========  ==========================================================
 
 Spine
@@ -30,7 +30,7 @@ All partition signal pins are on M5 at the spine's edges. The straps are placed 
 Mesh and bumps
 ~~~~~~~~~~~~~~
 
-The mesh carries all of the engine's current, about 510 mA on each rail at 354 mW and 0.7 V, to the eight partitions' M7 pins and the spine. M9 is thin (0.4 ohm per square), so the drop is set by how far current spreads on M9 and M8 from each bump. The mesh's pitch is 5 um, half that of the first grid, which halves its resistance between bumps at no cost in routing, since no signal uses M8 or M9. Each 16 um pad sits over three straps of its own net. The straps are 1.6 um wide with 0.9 um between them, which leaves M8.S.8 and M9.S.8 markers where the rules want 1 um between long edges. Sign-off does not judge those rules. Straps of 1.5 um on the same centres would clear them, and wait for the next run from the floorplan, since the routed top and its ECO are built on the 1.6 um grid.
+The mesh carries all of the engine's current, about 510 mA on each rail at 354 mW and 0.7 V, to the eight partitions' M7 pins and the spine. M9 is thin (0.4 ohm per square), so the drop is set by how far current spreads on M9 and M8 from each bump. The mesh's pitch is 5 um, half that of the first grid, which halves its resistance between bumps at no cost in routing, since no signal uses M8 or M9. Each 16 um pad sits over three straps of its own net. The straps are 1.5 um wide, so that their long edges stand the 1 um apart that the rules want. T9 was built with 1.6 um straps and 0.9 um between them, which left M8.S.8 and M9.S.8 markers that sign-off does not judge.
 
 The keep-out takes three bump sites and the M1 to M7 grid from the spine a third of the way along it. Cells beside it are fed only from M8 through the M7 straps outside it, and the partitions of columns 0 and 1 draw their current past it on M8 and M9.
 

@@ -98,7 +98,7 @@ add_pdn_connect -grid spine -layers {M7 M8}
 # mesh
 # M8 and M9 run at a 5 um pitch over the whole die, which halves the mesh's resistance between bumps,
 # since M9 has 0.4 ohm a square. M9 is set from the bump map, so that three straps of a pad's own net
-# lie under every 16 um pad.
+# lie under every 16 um pad. Straps of 1.5 um keep the 1 um that the rules want between long edges.
 
 set channel [open $::env(TOP_BUMPS) r]
 foreach line [split [read $channel] \n] {
@@ -113,9 +113,9 @@ if {![info exists bump_x]} {
 }
 set offset [expr {fmod(fmod($bump_x - 2.5, 5) + 5, 5)}]
 
-add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 0.9 -pitch 5 -offset 0 -starts_with POWER \
+add_pdn_stripe -grid spine -layer M8 -width 1.5 -spacing 1.0 -pitch 5 -offset 0 -starts_with POWER \
   -extend_to_boundary -allow_out_of_core
-add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 0.9 -pitch 5 -offset $offset -starts_with POWER \
+add_pdn_stripe -grid spine -layer M9 -width 1.5 -spacing 1.0 -pitch 5 -offset $offset -starts_with POWER \
   -extend_to_boundary -allow_out_of_core
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
