@@ -256,7 +256,7 @@ The band between the SRAMs and the south edge carries the bus from the pins to t
 Power
 -----
 
-Supply enters from alternating VDD and VSS bumps at a 50 um pitch over the whole top, with none within 25 um of the keep-out. Starting 25 um in from a corner, that is 16 by 5 sites, two of which fall within 25 um of the keep-out. The count is an estimate until the bump map is written. The top's grid is a dense M8 and M9 mesh over everything, fed from the bumps on M9, and a standard-cell grid in the spine that stops at the keep-out on M1 to M7. The partition grid uses M1 and M2 followpins and straps on M3, M5, M6 and M7, with its power pins on M7, where the top joins it from M8.
+Supply enters from alternating VDD and VSS bumps at a 50 um pitch over the whole top, with none within 25 um of the keep-out. Starting 25 um in from a corner, that is 16 by 5 sites, two of which fall within 25 um of the keep-out. The count is an estimate until the bump map is written. The top's grid is a dense M8 and M9 mesh over everything, fed from the bumps on M9, and a standard-cell grid in the spine that stops at the keep-out on M1 to M7. The partition grid uses M1 and M2 followpins and straps on M3, M5, M6 and M7, with its power pins on M7, where the top joins it from M8. Rows that end at an SRAM's halo stop just short of an M5 strap, so the partition's ECO extends each such M2 rail over the next strap beyond its row end and adds the grid's via stack there. Without it the cells at a row end fed their current through up to 5.3 um of rail, and the partition's drop was 0.61% (P10) instead of 0.46% (P11).
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -77,7 +77,7 @@ partition-final: partition-route
 PARTITION_ECO := $(PARTITION_WORK)/eco
 PARTITION_ECO_CORES ?= 8
 PARTITION_ECO_VARIABLES := ECO_* CORNERS *_LIB_FILES
-PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl constraints/sfe_partition_func.sdc
+PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl flow/sfe_partition/rail_ends.tcl constraints/sfe_partition_func.sdc
 
 partition-eco: partition-final
 	@if ! $(PARTITION_STAGE) check $(PARTITION_WORK)/stages eco final $(PARTITION_CONFIG) '$(PARTITION_ECO_VARIABLES)' \

@@ -30,6 +30,7 @@ T8   top        global route, new grid     +0.8      0         +1.4             
 P10  partition  clean rebuild, sign-off    +10.2     0         +4.8                0         0          SIGNOFF FAIL on ir alone
 T9   top        detailed route, to 6_final +69.0     0         -19.0               0         0          35,074 cells of its own
 T10  top        sign-off of T9 before ECO  +32.6     0         -9.0                n/a       0          electrical, slack fail
+P11  partition  ECO with rail ends         +7.2      0         +4.8                n/a       0          SIGNOFF PASS, IR 0.46%
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -245,3 +246,12 @@ The combined IR tile map on T9 and P10 (``make ir-map`` with the top's two windo
 Flat timing across both levels (``make flat-timing`` on T10's and P10's sign-off netlists and parasitics, ``runs/flat_timing.txt``) meets setup with +10.2 ps at SS and misses hold by 0.6 ps at SS and 15.3 ps at FF in every mode, against 19.0 and 34.2 ps for T7. The worst at FF is ``m_axis2_tready`` into ``egress2.extra_valid``, whose register is clocked 102 ps after the reference register that the flat run takes at the mean of both levels' registers. The scan flush passes all 36 chains of the top and the 4 of the partition on these netlists (``make scan-flush``).
 
 The ECO was run once more with the retry. Its second attempt rerouted the net of the stuck pin, a branch of ``scan_en``, and the router's first iteration then reported 26,660 violations over the die, so the run was stopped. The routed top has therefore no closing ECO yet, and its whole sign-off on a final database has not been run.
+
+P11, the partition's rail ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst cells of P10 sat at the west end of the channel rows between banks 2 and 3, which start at 168.48 um beside bank 2's halo. The VDD M5 strap at 168.37 um overlaps the M2 rail by 20 nm and the VSS strap at 168.18 um misses it, so the grid placed no via there, and the rails first reach M5 at 173.77 um. The cells at a row end fed their current through 5.3 um of 18 nm M2 and M1 rail. The east ends at 184.41 um and the west ends beside the bitmap SRAM at 72.74 um had the same gap. The P10 record read the regular grid above the channel and missed this.
+
+The partition's ECO (``flow/sfe_partition/rail_ends.tcl``, sourced by ``eco.tcl``) now extends each such rail in M2 over the next strap beyond its row end, and adds the grid's own M2 to M5 via stack there, 957 rails in all. The rows' cells and the routed partition are unchanged, so the top's clock tree and routing, which read the views of the routed partition before its ECO, are unaffected. A static solve of the patched database with P10's power (openroad's analyze_power_grid with sign-off's script and sources) gave 0.46% on VDD and 0.42% on VSS before the ECO was rerun. The ECO then routed to 0 violations in five iterations, with the same setup (+7.2 ps) and hold (+4.8 ps) as before.
+
+The whole sign-off of the new database (``signoff run signoff/sfe_partition.toml --record -j 6``) passed every check, IR included, with VDD at 0.46% (3.20 mV) and VSS at 0.42% (2.97 mV) against 0.6%. It reported the pending row as no longer needed, and the row was removed for the recorded run.

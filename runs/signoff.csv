@@ -54,10 +54,10 @@ sfe_partition,core_area_um2,21006.4
 sfe_partition,die_area_um2,21338.4
 sfe_partition,excepted_endpoints,0
 sfe_partition,exceptions,3
-sfe_partition,hold_slack_ns,0.004816
+sfe_partition,hold_slack_ns,0.004823
 sfe_partition,period_ns,0.941176
-sfe_partition,power_mw,40.6504
+sfe_partition,power_mw,40.6508
 sfe_partition,setup_slack_ns,0.010185
 sfe_partition,synth_cells,25737
 sfe_partition,timed_endpoints,43031
-sfe_partition,wire_length_um,248034
+sfe_partition,wire_length_um,248037

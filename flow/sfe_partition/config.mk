@@ -66,3 +66,4 @@ export ECO_DIR = $(PROJECT_DIR)/build/sfe_partition/eco
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 6
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_RAIL_ENDS = $(PROJECT_DIR)/flow/sfe_partition/rail_ends.tcl

@@ -31,6 +31,10 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 
 # cells as routed
 remove_fillers
+
+# rail ends by the SRAM halos
+source $::env(ECO_RAIL_ENDS)
+extend_rail_ends $block
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
