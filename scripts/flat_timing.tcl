@@ -32,7 +32,7 @@ if {![info exists ::env(FLAT_MODE)]} {
       set text [read $channel]
       close $channel
       foreach line [split $text \n] {
-        if {[regexp {^(note:|linked |parasitics on)} $line] && $corner eq "SS" && $mode eq "func"} {
+        if {([regexp {^(note:|linked |parasitics on)} $line] && $corner eq "SS" || [regexp {^\S+ ports from} $line]) && $mode eq "func"} {
           puts $line
         }
         if {[string match "FAIL:*" $line]} {
@@ -198,7 +198,39 @@ if {$parasitics eq "extracted"} {
 } else {
   puts "note: clocks are ideal, since without parasitics the trees are not timed"
 }
-if {[catch {read_sdc $root/constraints/sfe_$mode.sdc} message]} {
+# the port budgets are the top's interface, and the top's sign-off counts them from the register nearest the mean
+# arrival of its own registers. flat, the partitions' registers would join that mean and move it, so the ports
+# are timed from the reference pin that the top's sign-off chose for this mode and corner.
+set constraints $root/constraints/sfe_$mode.sdc
+if {$parasitics eq "extracted"} {
+  set effective $::env(FLAT_TOP_SIGNOFF)/timing/$mode/$corner/effective.sdc
+  if {![file exists $effective]} {
+    stop "$effective is missing, so the ports have no reference pin"
+  }
+  set channel [open $effective]
+  set chosen [read $channel]
+  close $channel
+  set channel [open $constraints]
+  set text [read $channel]
+  close $channel
+  foreach clock {clk tck} {
+    set call "\[at_mean_arrival $clock\]"
+    if {[string first $call $text] < 0} {
+      continue
+    }
+    set pattern [format {\[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+    if {![regexp $pattern $chosen -> pin]} {
+      stop "$effective names no reference pin for $clock"
+    }
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    puts "$clock ports from $pin, as in the top's sign-off"
+  }
+  set constraints $work/sfe_$mode.sdc
+  set channel [open $constraints w]
+  puts -nonewline $channel $text
+  close $channel
+}
+if {[catch {read_sdc $constraints} message]} {
   stop "constraints/sfe_$mode.sdc: $message"
 }
 if {$parasitics eq "extracted"} {
