@@ -93,10 +93,20 @@ top-final: top-route partition-stream
 # the closing ECO repairs the routed top against the views that sign-off reads
 top-eco: top-final partition-abstract
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) eco final $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
-		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco.tcl constraints/sfe_func.sdc $(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib; then \
+		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco.tcl flow/sfe/eco_route.tcl constraints/sfe_func.sdc \
+		$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib; then \
 		rm -rf $(TOP_ECO) && \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
 			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+		for attempt in 1 2 3 4; do \
+			before=$$(cat $(TOP_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
+			if $(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
+				run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$attempt; then \
+				break; \
+			fi; \
+			after=$$(cat $(TOP_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
+			if [ $$after -le $$before ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+		done && \
 		$(TOP_STAGE) stamp $(TOP_STAGES) eco; \
 	fi
 

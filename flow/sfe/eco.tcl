@@ -18,6 +18,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# a partition's fast view holds one delay for each arc, and flat timing read its clock to drain_data 9 ps
+# (3.5%) earlier at FF than the view with the 5% derate. The ECO times the partitions' arcs at 10% early, so
+# that its hold repair covers the flat netlist too.
+set_timing_derate -early -cell_delay 0.90 [get_cells partition*]
+
 proc report_eco_timing {label} {
   puts "eco $label"
   report_worst_slack -max -digits 4
@@ -118,6 +123,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells added or resized"
+
+# a new cell that abuts a routed one can take the access points of its pins (DRT-1231), so new and
+# resized cells keep a site free on each side
+set padded {}
+foreach inst $changed {
+  lappend padded [sta::find_instance [$inst getName]]
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
@@ -146,73 +159,6 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# a pin that a new cell leaves without an access point stops the router (DRT-1231), also on a net
-# that the ECO did not touch, so that net's wires are removed and the route is run again
-set route_log $output/7_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $output/7_eco_drc.rpt -output_maze $output/maze.log -verbose 1 {*}$route_args]} message]} {
-    break
-  }
-  set channel [open $route_log r]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 4} {
-    error "eco: detailed_route stopped with $message"
-  }
-  global_route -start_incremental
-  foreach {match pin} $pins {
-    set name [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm $name]
-    }
-    if {$iterm eq "NULL"} {
-      error "eco: no pin $pin in the database"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: attempt $attempt, [$net getName] rerouted for $pin"
-  }
-  global_route -end_incremental -congestion_report_file $output/congestion_$attempt.rpt
-}
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-check_antennas -report_file $output/7_eco_antennas.rpt
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations after detailed_route"
-if {$violations > 0} {
-  error "ECO routing has $violations violations, see $output/7_eco_drc.rpt"
-}
-
-# database and netlist
-# they are written before extraction, which drops the router's min-area patches from the wires
-write_db $output/7_eco.odb
-write_def $output/7_eco.def
-write_verilog $output/7_eco.v -remove_cells [find_physical_only_masters]
-
-# timing on the new extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output/7_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $output/7_eco.spef
-}
-report_eco_timing after
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 4
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 4
+# placed and globally routed
+# detailed routing runs in sessions of its own from this database, so that a stopped route can start again from it
+write_db $output/7_eco_placed.odb
