@@ -31,6 +31,7 @@ P10  partition  clean rebuild, sign-off    +10.2     0         +4.8             
 T9   top        detailed route, to 6_final +69.0     0         -19.0               0         0          35,074 cells of its own
 T10  top        sign-off of T9 before ECO  +32.6     0         -9.0                n/a       0          electrical, slack fail
 P11  partition  ECO with rail ends         +7.2      0         +4.8                n/a       0          SIGNOFF PASS, IR 0.46%
+T11  top        detailed route, 6_final    +47.8     0         -18.7               0         0          1.5 um mesh, slew margin
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -255,3 +256,21 @@ The worst cells of P10 sat at the west end of the channel rows between banks 2 a
 The partition's ECO (``flow/sfe_partition/rail_ends.tcl``, sourced by ``eco.tcl``) now extends each such rail in M2 over the next strap beyond its row end, and adds the grid's own M2 to M5 via stack there, 957 rails in all. The rows' cells and the routed partition are unchanged, so the top's clock tree and routing, which read the views of the routed partition before its ECO, are unaffected. A static solve of the patched database with P10's power (openroad's analyze_power_grid with sign-off's script and sources) gave 0.46% on VDD and 0.42% on VSS before the ECO was rerun. The ECO then routed to 0 violations in five iterations, with the same setup (+7.2 ps) and hold (+4.8 ps) as before.
 
 The whole sign-off of the new database (``signoff run signoff/sfe_partition.toml --record -j 6``) passed every check, IR included, with VDD at 0.46% (3.20 mV) and VSS at 0.42% (2.97 mV) against 0.6%. It reported the pending row as no longer needed, and the row was removed for the recorded run.
+
+T11, the top on the 1.5 um mesh with slew margin at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T11 is T9 built again from its floorplan with the M8 and M9 straps 1.5 um wide and 1 um apart, and with repair at global route keeping 30% of the slew limit and 20% of the capacitance limit free. Starting the floorplan stage cleared the later stages of T9, so T9's routed database is gone, and its sign-off T10 stands only in its reports. Placement and the clock tree gave T9's figures again, with 1,586 hold buffers at the tree. Global routing had no overflow (M2 36.9%, M4 31.9%). Its repair found 1,379 slew violations against 402 in T9, added 2,828 buffers in 1,351 nets and left setup at +0.4 ps and hold at -0.5 ps. Detailed routing reached 0 violations in 8 iterations and 75 minutes at eight threads, beside an ECO trial on T9's saved database::
+
+    [INFO DRT-0199]   Number of violations = 17677.
+    [INFO DRT-0199]   Number of violations = 2588.
+    [INFO DRT-0199]   Number of violations = 1941.
+    [INFO DRT-0199]   Number of violations = 85.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report gave +47.8 ps of setup and -18.7 ps of hold at FF, on the scan paths that the flow's constraints leave free. With the flow's extraction 16 pins were over the slew limit at SS, the worst at 406.5 ps, against 322 pins before T9's ECO.
+
+The ECO trial ran the new two-session ECO on T9's final database, renamed, with sign-off's SS parasitics at both corners. It changed 1,012 cells and rerouted 1,823 nets. Its first route stopped on the same flop's SE pin as T9's ECO had, the second cleared that pin's net, started again from the saved database and reached 0 violations in six iterations, leaving one pin 4.8 ps over the slew limit and +8.1 ps of setup.
