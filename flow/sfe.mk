@@ -93,7 +93,7 @@ top-final: top-route partition-stream
 # the closing ECO repairs the routed top against the views that sign-off reads
 top-eco: top-final partition-abstract
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) eco final $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
-		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco.tcl flow/sfe/eco_route.tcl constraints/sfe_func.sdc \
+		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco.tcl flow/sfe/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
 		$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib; then \
 		rm -rf $(TOP_ECO) && \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
@@ -112,7 +112,7 @@ top-eco: top-final partition-abstract
 
 top-stream: top-eco partition-stream
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream eco $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
-		flow/sfe/names.tcl flow/sfe/stream.tcl flow/lib/split_short_segments.py $(TOP_PARTITION_GDS); then \
+		flow/sfe/names.tcl flow/sfe/net_names.tcl flow/sfe/stream.tcl flow/lib/split_short_segments.py $(TOP_PARTITION_GDS); then \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
 		$(TOP_STAGE) stamp $(TOP_STAGES) stream; \

@@ -32,6 +32,7 @@ T9   top        detailed route, to 6_final +69.0     0         -19.0            
 T10  top        sign-off of T9 before ECO  +32.6     0         -9.0                n/a       0          electrical, slack fail
 P11  partition  ECO with rail ends         +7.2      0         +4.8                n/a       0          SIGNOFF PASS, IR 0.46%
 T11  top        detailed route, 6_final    +47.8     0         -18.7               0         0          1.5 um mesh, slew margin
+T12  top        T11's ECO, sign-off        +23.1     0         -9.8                n/a       0          fails slack alone
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -274,3 +275,18 @@ T11 is T9 built again from its floorplan with the M8 and M9 straps 1.5 um wide a
 The flow's final report gave +47.8 ps of setup and -18.7 ps of hold at FF, on the scan paths that the flow's constraints leave free. With the flow's extraction 16 pins were over the slew limit at SS, the worst at 406.5 ps, against 322 pins before T9's ECO.
 
 The ECO trial ran the new two-session ECO on T9's final database, renamed, with sign-off's SS parasitics at both corners. It changed 1,012 cells and rerouted 1,823 nets. Its first route stopped on the same flop's SE pin as T9's ECO had, the second cleared that pin's net, started again from the saved database and reached 0 violations in six iterations, leaving one pin 4.8 ps over the slew limit and +8.1 ps of setup.
+
+T12, T11's closing ECO and its whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing ECO on T11's final database found 16 pins over the slew limit and 57 hold endpoints, added 16 slew buffers and 59 hold buffers, and rerouted the 153 nets that its 77 cells touch. Its first route session reached 0 violations in five iterations (1,428, 748, 749, 15, 0) without a stop. The flow's extraction then gave +47.8 ps of setup and +7.7 ps of hold. The top holds 37,157 cells of its own (``make cell-breakdown``), 2,858 of them hold buffers, at the mergers (1,626), the ingress registers (1,049) and egress (149).
+
+Its whole sign-off (``signoff run signoff/sfe.toml --record -j 14``, 46 minutes, ``runs/sfe_signoff.txt``) passes 28 checks, among them DRC, LVS, routing, electrical with no slew, capacitance or fanout fault, clocks, crossings, constraints, equivalence, IR, power, all 18 gate-level runs, mutants and ``levels`` on the signed-off partition of P11. The M8.S.8 and M9.S.8 markers of T10 are gone, and 375,626 markers lie in 19 rules that sign-off does not judge. Setup meets with +23.1 ps at SS. The static drop is 1.28% (8.98 mV) on VDD and 1.43% (10.0 mV) on VSS at 356.4 mW, against the top's 1.8%. The run fails on slack alone::
+
+    fail hold/func/FF: -0.009808 ns (at least 0), merger2.north_queue.write_select[2]$_SDFFE_PP0P_/QN to egress1.spine_stage[1].stage_item[31]$_DFF_P_/SI; 15 of 22067 endpoints miss, by 0.05346 ns in all
+
+The ECO had seen that path at +10.1 ps. An STA session with the flow's SPEF of the ECO put the launch register's clock at 369.7 ps at FF, where sign-off's puts it at 595.7 ps, and warned on every node of the clock trunk's nets (``pin clock_trunk_2:26 not found``). The scripted clock distribution names each buffer's output net after the buffer, so a SPEF reader takes that net's nodes for the buffer's pins and drops its parasitics. The flow's final report, the ECO and ``make top-clock-figures`` read the clock trees of the top without their wires, and the clock figures of T9 in the physical design notes are too early by about 180 ps at FF. The ECO now renames those nets before it extracts the layout itself.
+
+Flat timing on T12 and P11 (``runs/flat_timing.txt``) meets setup with +10.2 ps and hold with +0.4 ps at SS, and misses hold by 12.7 ps at FF on partition7's ``drain_data[7]`` into ``merger3``. The partition's fast view gives that arc 9 ps later than the flat netlist, so the ECO now times the partitions' arcs at 10% early.
+
+A later ``make top-clock-figures`` with another core count on the command line found the stage settings changed and started the top again from synthesis. It was stopped in placement, but by then it had cleared T11's routed and final databases. The ECO's databases were kept.

@@ -1,14 +1,16 @@
 name,figure,value
-sfe,bench_cycles,6565
+sfe,bench_cycles,6722
 sfe,bench_drain_wait_cycles,254
 sfe,bench_egress_copies_per_cycle,4
 sfe,bench_even_event_cycles,8
 sfe,bench_even_event_cycles_draining,8
 sfe,bench_events_before_stall,17
+sfe,bench_first_write_cycles,7
 sfe,bench_idle_latency_cycles,21
 sfe,bench_north_backlog_copies_per_cycle,4
 sfe,bench_one_bank_pair_cycles,33
 sfe,bench_one_bank_pair_cycles_draining,33
+sfe,bench_pick_loop_cycles,1
 sfe,bench_power_from_ns,1178.61
 sfe,bench_power_to_ns,1414.79
 sfe,bench_reset_first_copy_cycles,322
@@ -17,18 +19,19 @@ sfe,bench_stalled_port_ingress_rate,1
 sfe,bench_stalled_ring_delivered,51
 sfe,bench_steady_from_ns,1542.77
 sfe,bench_steady_to_ns,3469.94
-sfe,cell_area_um2,6881.03
+sfe,cell_area_um2,7261.88
 sfe,core_area_um2,220727
 sfe,die_area_um2,220727
 sfe,excepted_endpoints,450
 sfe,exceptions,34
-sfe,hold_slack_ns,-0.030606
+sfe,hold_slack_ns,-0.009808
 sfe,max_delays_ns,10.9412
 sfe,period_ns,0.941176
-sfe,setup_slack_ns,-0.006785
+sfe,power_mw,356.425
+sfe,setup_slack_ns,0.023067
 sfe,synth_cells,24355
 sfe,timed_endpoints,68052
-sfe,wire_length_um,816596
+sfe,wire_length_um,818399
 sfe_partition,bench_cycles,6722
 sfe_partition,bench_drain_wait_cycles,254
 sfe_partition,bench_egress_copies_per_cycle,4

@@ -80,10 +80,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/sfe/final_report.tcl
 # the routed top is repaired against the partition views that sign-off reads
 
 export ECO_SOURCE = $(RESULTS_DIR)/6_final.odb
-export ECO_SPEF = $(RESULTS_DIR)/6_final.spef
+export TOP_NET_NAMES = $(TOP_ROOT)/flow/sfe/net_names.tcl
 export ECO_DIR = $(TOP_ROOT)/build/sfe/eco
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 8
-export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

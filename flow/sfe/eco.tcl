@@ -14,8 +14,16 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(CTS_SDC)
 set_propagated_clock [all_clocks]
+
+# nets named after their instance lose their parasitics in a SPEF, the clock trunk's among them, which
+# made the ECO read the clock 230 ps early at FF. They are renamed first and the layout is extracted here.
+source $::env(TOP_NET_NAMES)
+puts "eco: [rename_instance_nets $block] nets renamed"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output/7_eco_source.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $output/7_eco_source.spef
 }
 
 # a partition's fast view holds one delay for each arc, and flat timing read its clock to drain_data 9 ps

@@ -5,21 +5,8 @@ set folder $::env(ECO_DIR)
 read_db $folder/7_eco.odb
 set block [ord::get_db_block]
 
-# nets named after their instance
-# the scripted clock distribution names each buffer's output net after the buffer, which Verilog
-# forbids in one module, so those nets take a suffix before the netlist is written
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  if {[$block findNet ${name}_net] ne "NULL"} {
-    error "names: ${name}_net exists already"
-  }
-  $net rename ${name}_net
-  incr renamed
-}
+source $::env(TOP_NET_NAMES)
+set renamed [rename_instance_nets $block]
 puts "names: $renamed nets renamed"
 
 foreach net [$block getNets] {
