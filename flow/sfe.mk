@@ -93,9 +93,11 @@ top-final: top-route partition-stream
 # the closing ECO repairs the routed top against the views that sign-off reads
 top-eco: top-final partition-abstract
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) eco final $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
-		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco.tcl flow/sfe/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
+		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco_extract.tcl flow/sfe/eco.tcl flow/sfe/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
 		$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib; then \
 		rm -rf $(TOP_ECO) && \
+		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract && \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
 			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 		for attempt in 1 2 3 4; do \

@@ -16,12 +16,9 @@ source $::env(CTS_SDC)
 set_propagated_clock [all_clocks]
 
 # nets named after their instance lose their parasitics in a SPEF, the clock trunk's among them, which
-# made the ECO read the clock 230 ps early at FF. They are renamed first and the layout is extracted here.
+# made the ECO read the clock 230 ps early at FF. They are renamed as in the extraction session.
 source $::env(TOP_NET_NAMES)
 puts "eco: [rename_instance_nets $block] nets renamed"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output/7_eco_source.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $output/7_eco_source.spef
 }
