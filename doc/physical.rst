@@ -52,7 +52,9 @@ Each tap drives its clock gates directly and its ungated registers through a buf
 
 After the tree, ``flow/sfe/clock.tcl`` trims the groups and the two branches. It delays each group by one buffer at a time at its root until its mean arrival lies within 10 ps of the 90th percentile of the groups' means. It then lengthens the delay chain of the earlier branch until the partitions' registers, at the insertion delay that the partition's slow view gives (300 ps), lie within 12 ps of the top's registers.
 
-The tree step estimates clock wires on M5 and placed the top's registers at 947 to 983 ps at SS. On the extracted layout of T9 they lie about 280 ps earlier, and the partitions' registers land later than the top's, because the tree step balanced the two branches on the estimated wire delays.
+The tree step estimates clock wires on M5 and placed the top's registers at 947 to 983 ps at SS.
+
+The table below was measured on T9 with ``make top-clock-figures``, one session a corner, on the flow's extraction. That SPEF lost the parasitics of every net that the scripted distribution names after its buffer, the trunk and the register tree among them, so these figures leave out most of the clock wires. Sign-off's extraction of T12 puts a register of ``merger2`` at 595.7 ps at FF where the flow's SPEF gave 369.7 ps. The figures are kept as the record of that run and are not the top's insertion delay. The ECO now renames those nets before it extracts, and the figures of the next run will come from a complete SPEF.
 
 ================================  ========================  ========================
 Figure, T9 routed, flow's RCX     SS                        FF
@@ -65,9 +67,9 @@ partition view insertion          301.0 ps                  205.1 ps
 partition registers               713.5 to 738.4 ps         455.5 to 470.6 ps
 ================================  ========================  ========================
 
-The figures come from ``make top-clock-figures``, one session a corner, here run on T9's final database and the flow's extraction before the ECO. T5's stock tree spread the top's registers over 829 to 1,213 ps at SS. The partitions' registers now come 33 to 58 ps after the top's median at SS and 45 to 60 ps at FF, which the next tree should take out by aiming the partition branch at the extracted rather than the estimated delay.
+T5's stock tree spread the top's registers over 829 to 1,213 ps at SS. Sign-off of T12 passes the port register skew and the clock slew limits, which the stock tree failed.
 
 Hold buffers
 ------------
 
-T9 carries 2,962 hold buffers, against 3,162 in T6. The ingress paths take 1,049 of them. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. The mergers take 1,609, on the paths from the partitions' drain outputs. A clock pin nearer the spine's middle would shorten the tree and cut both counts.
+T12 carries 2,858 hold buffers, against 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``). The ingress paths take 1,049 of them. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. The mergers take 1,626, on the paths from the partitions' drain outputs. A clock pin nearer the spine's middle would shorten the tree and cut both counts.
