@@ -33,6 +33,7 @@ T10  top        sign-off of T9 before ECO  +32.6     0         -9.0             
 P11  partition  ECO with rail ends         +7.2      0         +4.8                n/a       0          SIGNOFF PASS, IR 0.46%
 T11  top        detailed route, 6_final    +47.8     0         -18.7               0         0          1.5 um mesh, slew margin
 T12  top        T11's ECO, sign-off        +23.1     0         -9.8                n/a       0          fails slack alone
+T13  top        second ECO on T12          stopped   n/a       n/a                 n/a       n/a        DRT-1231 in iteration 2
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -290,3 +291,12 @@ The ECO had seen that path at +10.1 ps. An STA session with the flow's SPEF of t
 Flat timing on T12 and P11 (``runs/flat_timing.txt``) meets setup with +10.2 ps and hold with +0.4 ps at SS, and misses hold by 12.7 ps at FF on partition7's ``drain_data[7]`` into ``merger3``. The partition's fast view gives that arc 9 ps later than the flat netlist, so the ECO now times the partitions' arcs at 10% early.
 
 A later ``make top-clock-figures`` with another core count on the command line found the stage settings changed and started the top again from synthesis. It was stopped in placement, but by then it had cleared T11's routed and final databases. The ECO's databases were kept.
+
+T13, a second ECO round on T12's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T11's final database had been cleared, so the corrected ECO ran as a second round on T12's database, outside ``make``, with its nets already renamed. Its first attempt extracted the source database in the repair session and met 1,368,303 violations at 60% of the first route iteration, because extraction drops the router's min-area patches from the wires. It was stopped, and the ECO now extracts in a session of its own. The second attempt read the clock trees with their wires for the first time: it found 632 hold endpoints within its 3 ps margin, with the partitions' arcs at 10% early, and changed 350 cells and 666 nets. Its route went from 2,970 to 511 violations in two iterations and then stopped on a pin without an access point::
+
+    [ERROR DRT-1231] Pin merger1.south_queue.storage_entry\[0\].stored\[86\]$_DFF_P_/D does not have access point
+
+The session had no time left for the retry, which clears that pin's net and routes again from the saved database, and for a whole sign-off after it, so the retry was stopped before it started. ``build/sfe/eco`` holds T12's databases again, and the second round's placed database and its list of cleared nets were kept beside them. The next run of the top starts from the floorplan, since the routed and final databases that the stage stamps describe are gone.
