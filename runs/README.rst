@@ -244,7 +244,7 @@ While the ECO ran, T9's final database with its nets renamed and a GDS streamed 
 
 DRC and mutants pass. The deck ran on 454 of the die's 2,268 windows in 93 minutes, and its 396,092 markers lie in 20 rules that stock blocks break too, which sign-off does not judge. Among them are 1,487 M8.S.8 and 1,498 M9.S.8 markers, since the deck wants 1 um between edges longer than 1 um and T9's mesh left 0.9 um. The grid now draws 1.5 um straps at the same centres and pitch, which keeps the bump sources, but no run has used it yet. The run also failed ``levels``, because the partition's own sign-off (P10) fails on IR, and ``record``, because its figures were not recorded. The summary is in ``runs/sfe_signoff.txt``.
 
-The combined IR tile map on T9 and P10 (``make ir-map`` with the top's two windows from T9's power and IR runs, ``runs/ir_tile_map_after.txt`` and ``runs/ir_tile_map_after.png``) passes at 14.30 mV (2.04%) on VDD and 17.13 mV (2.45%) on VSS against 21.0 mV, each instance at its higher drop of the two windows. T7's map in the same form (``runs/ir_tile_map_before.txt``) gave 25.00 mV (3.57%) and 20.75 mV (2.96%).
+The combined IR tile map on T9 and P10 (``make ir-map`` with the top's two windows from T9's power and IR runs) passes at 14.30 mV (2.04%) on VDD and 17.13 mV (2.45%) on VSS against 21.0 mV, each instance at its higher drop of the two windows. T7's map in the same form (``runs/ir_tile_map_before.txt``) gave 25.00 mV (3.57%) and 20.75 mV (2.96%).
 
 Flat timing across both levels (``make flat-timing`` on T10's and P10's sign-off netlists and parasitics, ``runs/flat_timing.txt``) meets setup with +10.2 ps at SS and misses hold by 0.6 ps at SS and 15.3 ps at FF in every mode, against 19.0 and 34.2 ps for T7. The worst at FF is ``m_axis2_tready`` into ``egress2.extra_valid``, whose register is clocked 102 ps after the reference register that the flat run takes at the mean of both levels' registers. The scan flush passes all 36 chains of the top and the 4 of the partition on these netlists (``make scan-flush``).
 
@@ -300,3 +300,5 @@ T11's final database had been cleared, so the corrected ECO ran as a second roun
     [ERROR DRT-1231] Pin merger1.south_queue.storage_entry\[0\].stored\[86\]$_DFF_P_/D does not have access point
 
 The session had no time left for the retry, which clears that pin's net and routes again from the saved database, and for a whole sign-off after it, so the retry was stopped before it started. ``build/sfe/eco`` holds T12's databases again, and the second round's placed database and its list of cleared nets were kept beside them. The next run of the top starts from the floorplan, since the routed and final databases that the stage stamps describe are gone.
+
+On T12 and P11 the project's scripts pass: the combined IR tile map (``make ir-map``, ``runs/ir_tile_map_after.txt`` and ``runs/ir_tile_map_after.png``) reads 13.75 mV (1.96%) on VDD and 16.26 mV (2.32%) on VSS at 1.25 times power-virus power against 21.0 mV, the scan flush passes all 36 chains of the top and the 4 of the partition, the SLVT share is 2.2% at the top and 6.7% at the partition, and the top's 31 floorplan checks pass.

@@ -16,11 +16,11 @@ The partition is signed off (P11, SIGNOFF PASS). The top is routed, closed by a 
 | Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold +0.4 ps at SS and -12.7 ps at FF | `make flat-timing`, T12 and P11 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
 | Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P11 |
-| Top channels | at most 12 um | 6.48 um | T9, `make top-check` |
-| SLVT share | at most 35% per level | partition 6.7%, top 2.3% | `make slvt`, P10, T9 |
+| Top channels | at most 12 um | 6.48 um, 31 floorplan checks pass | T12, `make top-check` |
+| SLVT share | at most 35% per level | partition 6.7%, top 2.2% | `make slvt`, P11, T12 |
 | Static IR drop inside a partition | 0.6% at power-virus power | 0.46% (3.20 mV) on VDD and 0.42% on VSS, steady window | P11 |
 | Static IR drop of the top alone | its 1.8% share | 1.28% on VDD and 1.43% on VSS | T12 |
-| Combined IR drop | 3% at 1.25 times power-virus power | 2.04% on VDD and 2.45% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T9 and P10 |
+| Combined IR drop | 3% at 1.25 times power-virus power | 1.96% on VDD and 2.32% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T12 and P11 |
 | Power on the power virus, steady window | within the limits | partition 40.65 mW, top 356.4 mW | P11, T12 |
 | SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW in the ring fill | P9 |
 | Egress throughput | 4 copies per cycle | 4.00 | P11, T12, `+test=workload` |
@@ -28,7 +28,7 @@ The partition is signed off (P11, SIGNOFF PASS). The top is routed, closed by a 
 | Port to first bank write | at most 7 cycles | 7, measured in every bench run at both levels | P11, `first_write_cycles` |
 | Pick-and-clear loop | one cycle | 1, measured in every bench run at both levels | P11, `pick_loop_cycles` |
 | BIST on the final netlist | passes | passes on the synthesized and routed partition netlists and in all 18 gate-level runs of the routed top | P11, T12 (gatesim) |
-| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P10 and of T9 before its ECO | `make scan-flush` |
+| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P11 and T12 | `make scan-flush` |
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P11, `make cell-breakdown` |
 | Top size | about 16,000 cells of its own | 24,355 after synthesis, 37,157 routed, 2,858 of them hold buffers | T12, `make cell-breakdown` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T12 |
