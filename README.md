@@ -32,7 +32,7 @@ The partition is signed off (P11, SIGNOFF PASS). The top is routed, closed by a 
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P11, `make cell-breakdown` |
 | Top size | about 16,000 cells of its own | 24,355 after synthesis, 37,157 routed, 2,858 of them hold buffers | T12, `make cell-breakdown` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T12 |
-| CI | about 20 minutes | 689 s | `.ci/run` |
+| CI | about 20 minutes | 784 s in a clean clone with an empty HOME, 6 of 6 steps passed | `.ci/run` |
 
 ## Status
 
