@@ -37,7 +37,7 @@ The keep-out takes three bump sites and the M1 to M7 grid from the spine a third
 Clock distribution
 ------------------
 
-``clk`` enters at the spine's west edge at y = 118 um, between the reset and the ingress pins, where the floorplan's pin order places it. The distribution is built by script before the clock tree step (``flow/sfe/clock_setup.tcl``) and has four parts.
+``clk`` enters at the spine's west edge at y = 115.5 um, below the reset, test access port and ingress pins, where the floorplan's pin order places it. The distribution is built by script before the clock tree step (``flow/sfe/clock_setup.tcl``) and has four parts.
 
 ================================  ==========================================================================================
 Part                              Structure
