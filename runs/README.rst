@@ -34,6 +34,7 @@ P11  partition  ECO with rail ends         +7.2      0         +4.8             
 T11  top        detailed route, 6_final    +47.8     0         -18.7               0         0          1.5 um mesh, slew margin
 T12  top        T11's ECO, sign-off        +23.1     0         -9.8                n/a       0          fails slack alone
 T13  top        second ECO on T12          stopped   n/a       n/a                 n/a       n/a        DRT-1231 in iteration 2
+P12  partition  clean rebuild, sign-off    +10.2     0         +4.8                0         0          SIGNOFF PASS, equals P11
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -302,3 +303,8 @@ T11's final database had been cleared, so the corrected ECO ran as a second roun
 The session had no time left for the retry, which clears that pin's net and routes again from the saved database, and for a whole sign-off after it, so the retry was stopped before it started. ``build/sfe/eco`` holds T12's databases again, and the second round's placed database and its list of cleared nets were kept beside them. The next run of the top starts from the floorplan, since the routed and final databases that the stage stamps describe are gone.
 
 On T12 and P11 the project's scripts pass: the combined IR tile map (``make ir-map``, ``runs/ir_tile_map_after.txt`` and ``runs/ir_tile_map_after.png``) reads 13.75 mV (1.96%) on VDD and 16.26 mV (2.32%) on VSS at 1.25 times power-virus power against 21.0 mV, the scan flush passes all 36 chains of the top and the 4 of the partition, the SLVT share is 2.2% at the top and 6.7% at the partition, and the top's 31 floorplan checks pass.
+
+P12, the partition from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ``4d207d4`` with an empty ``build/`` built the partition from RTL through its ECO, swap, stream and views (``make partition-abstract partition-stream``, eight threads a stage, at a lower priority beside the top's run T14) in 105 minutes. Its whole sign-off (``signoff run signoff/sfe_partition.toml --record -j 4``, 19 minutes) gave SIGNOFF PASS with 28 checks passed. ``lock`` was not applicable, since the clone stands outside the project's workspace. All 154 figures of its report equal those of P11 but the simulation time, the recorded figures left ``runs/signoff.csv`` unchanged, and the partition's timing views have the same SHA-256 as P11's. This is the partition's half of a clean rebuild. The top's half was not run from the clean checkout.
