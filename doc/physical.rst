@@ -54,22 +54,24 @@ After the tree, ``flow/sfe/clock.tcl`` trims the groups and the two branches. It
 
 The tree step estimates clock wires on M5 and placed the top's registers at 947 to 983 ps at SS.
 
-The table below was measured on T9 with ``make top-clock-figures``, one session a corner, on the flow's extraction. That SPEF lost the parasitics of every net that the scripted distribution names after its buffer, the trunk and the register tree among them, so these figures leave out most of the clock wires. Sign-off's extraction of T12 puts a register of ``merger2`` at 595.7 ps at FF where the flow's SPEF gave 369.7 ps. The figures are kept as the record of that run and are not the top's insertion delay. The ECO now renames those nets before it extracts, and the figures of the next run will come from a complete SPEF.
+The table below was measured on T14 after its closing ECO, one session a corner, with the script of ``make top-clock-figures`` on the ECO's database and its own extraction, in which the nets of the scripted distribution are renamed apart from their buffers and keep their parasitics. The partitions' registers are placed at their clock pin's arrival plus the insertion delay of the partition's view at that corner.
 
 ================================  ========================  ========================
-Figure, T9 routed, flow's RCX     SS                        FF
+Figure, T14 after its ECO         SS                        FF
 ================================  ========================  ========================
-top registers, min to max         615.7 to 706.0 ps         372.9 to 426.6 ps
-top registers, median             680.5 ps                  410.3 ps
-spread                            90.3 ps                   53.6 ps
-partition clock pins              412.5 to 437.3 ps         250.4 to 265.5 ps
+top registers, min to max         938.4 to 1,039.6 ps       635.5 to 705.1 ps
+top registers, median             1,014.9 ps                684.5 ps
+spread                            101.2 ps                  69.6 ps
+partition clock pins              675.1 to 700.5 ps         468.7 to 491.4 ps
 partition view insertion          301.0 ps                  205.1 ps
-partition registers               713.5 to 738.4 ps         455.5 to 470.6 ps
+partition registers               976.2 to 1,001.6 ps       673.8 to 696.5 ps
 ================================  ========================  ========================
 
-T5's stock tree spread the top's registers over 829 to 1,213 ps at SS. Sign-off of T12 passes the port register skew and the clock slew limits, which the stock tree failed.
+At SS the partitions' registers lie 13 to 39 ps before the median of the top's registers, and at FF between 11 ps before and 12 ps after it. T9's figures, read on a SPEF that had lost the clock nets' parasitics, gave 615.7 to 706.0 ps at SS and are superseded. Sign-off of T14 passes the port register skew and the clock slew limits.
+
+T5's stock tree spread the top's registers over 829 to 1,213 ps at SS, 384 ps against T14's 101.2 ps, and failed the port register skew and clock slew limits.
 
 Hold buffers
 ------------
 
-T12 carries 2,858 hold buffers, against 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``). The ingress paths take 1,049 of them. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. The mergers take 1,626, on the paths from the partitions' drain outputs. A clock pin nearer the spine's middle would shorten the tree and cut both counts.
+T14 carries 3,238 hold buffers, against 2,858 in T12, 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``), so the aim of well below T6's count is not met. The mergers take 2,000 of them, on the paths from the partitions' drain outputs, and T14's closing ECO added 438 there, since it times the partitions' arcs 10% early to cover the gap between their fast view and the flat netlist. The ingress paths take 1,049. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle would shorten the tree and cut both counts, and no run has tried it.

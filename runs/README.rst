@@ -35,6 +35,7 @@ T11  top        detailed route, 6_final    +47.8     0         -18.7            
 T12  top        T11's ECO, sign-off        +23.1     0         -9.8                n/a       0          fails slack alone
 T13  top        second ECO on T12          stopped   n/a       n/a                 n/a       n/a        DRT-1231 in iteration 2
 P12  partition  clean rebuild, sign-off    +10.2     0         +4.8                0         0          SIGNOFF PASS, equals P11
+T14  top        from RTL, ECO, sign-off    +7.3      0         +0.8                0         0          SIGNOFF PASS, 29 checks
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -308,3 +309,22 @@ P12, the partition from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fresh clone of commit ``4d207d4`` with an empty ``build/`` built the partition from RTL through its ECO, swap, stream and views (``make partition-abstract partition-stream``, eight threads a stage, at a lower priority beside the top's run T14) in 105 minutes. Its whole sign-off (``signoff run signoff/sfe_partition.toml --record -j 4``, 19 minutes) gave SIGNOFF PASS with 28 checks passed. ``lock`` was not applicable, since the clone stands outside the project's workspace. All 154 figures of its report equal those of P11 but the simulation time, the recorded figures left ``runs/signoff.csv`` unchanged, and the partition's timing views have the same SHA-256 as P11's. This is the partition's half of a clean rebuild. The top's half was not run from the clean checkout.
+
+T14, the top from RTL to SIGNOFF PASS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T14 built the top again from RTL with the committed flow, against the partition of P11 (``make top-stream``, eight threads a stage), in 3 hours 56 minutes. Synthesis, placement, the clock tree, global routing and detailed routing repeated T11 exactly. Global routing had no overflow and its repair added 2,828 slew buffers, detailed routing went from 17,677 violations to 0 in eight iterations and 72 minutes, and the flow's final report gave +47.8 ps of setup.
+
+The closing ECO extracted the final database in a session of its own, after renaming 467 nets of the scripted clock distribution, so that it read the clock trees with their wires. With the partitions' arcs at 10% early it saw +17.9 ps of setup and -17.1 ps of hold at FF, the worst on partition7's ``drain_data[7]`` into ``merger3``. It added 16 slew buffers, 438 hold buffers at 607 endpoints and one endpoint buffer, and rerouted the 804 nets that its 457 cells touch. Its first route session stopped in its third iteration on the pin that had stopped T13::
+
+    [ERROR DRT-1231] Pin merger1.south_queue.storage_entry\[0\].stored\[86\]$_DFF_P_/D does not have access point
+
+The second session cleared that pin's net and routed from the saved database in five iterations (3,460, 895, 836, 17, 0) and 54 minutes. The top holds 37,537 cells of its own, 3,238 of them hold buffers, at the mergers (2,000), the ingress registers (1,049) and egress (139).
+
+Its whole sign-off (``signoff run signoff/sfe.toml --record -j 15``, 45 minutes, ``runs/sfe_signoff.txt``) gives SIGNOFF PASS with 29 checks passed, on the signed-off partition of P11. Setup meets with +7.3 ps at SS on ``m_axis2_tready`` into ``egress2.extra_valid``, and hold with +0.8 ps at FF on partition7's ``drain_data[59]`` into ``merger3`` and +12.0 ps at TT (``runs/sfe_signoff_worst_paths.txt``). DRC passes with 375,907 markers in 19 rules that sign-off does not judge, and LVS, electrical, clocks (port register skew 46.4 ps, clock slew 21.2 ps), crossings, equivalence, all 18 gate-level runs, mutants and ``levels`` pass. The static drop is 1.28% (8.98 mV) on VDD and 1.43% (10.04 mV) on VSS at 356.4 mW.
+
+The clock figures of the ECO's database (``doc/physical.rst``) put the top's registers at 938.4 to 1,039.6 ps at SS and 635.5 to 705.1 ps at FF, and the partitions' registers 13 to 39 ps before the top's median at SS.
+
+Flat timing on T14 and P11 (``make flat-timing``, ``runs/flat_timing.txt``) meets setup with +7.3 ps at SS and hold with +8.5 ps at SS, and misses hold by 6.1 ps at FF on five paths from the drain registers of partition7 and partition4 into the mergers' queue entries, 28.1 ps in all, against 12.7 ps in T12. The partition's fast view holds one delay for each arc, 232 ps from ``clk`` to ``drain_data[59]``, where the flat netlist's earliest path reaches that pin about 45 ps sooner, more than the ECO's 10% early derate covers. The item stays in ``signoff/pending``. Closing it needs an ECO that times hold on the flat netlist, or on the partition's earliest clock-to-output, and that was not run.
+
+On T14 and P11 the project's other scripts pass: the combined IR tile map (``runs/ir_tile_map_after.txt`` and ``.png``) reads 13.75 mV (1.96%) on VDD and 16.26 mV (2.32%) on VSS against 21.0 mV, the scan flush passes all 36 chains of the top and the 4 of the partition (``runs/scan_flush.txt``), the SLVT share is 2.2% at the top and 6.7% at the partition, the top's 31 floorplan checks pass and the cell breakdown passes. ``make handoff handoff-check`` built every view from T14 and P11 and passed all 59 top and 40 partition read-back items.
