@@ -170,13 +170,13 @@ IR drop
 
 The block's drop counts from the bumps, so a chip-level drop above them comes on top. The limit of 3% at 1.25 times power-virus power is shared between the levels as the specification gives it, section *IR drop budget*, each share measured at 0.7 V on the power-virus run.
 
-=================================================  =========  ========  ==========================================  =============
-Share                                              Limit      At 0.7 V  Measured                                    Run
-=================================================  =========  ========  ==========================================  =============
-partition, from its M7 pins                        0.6%       4.2 mV    0.46% (3.20 mV) on ``VDD``, 0.42% on ``VSS``  P11
-top, from the bumps to the partition pins          1.8%       12.6 mV   1.28% (8.98 mV) on ``VDD``, 1.43% on ``VSS``  T14
-both levels, at 1.25 times power-virus power       3.0%       21.0 mV   1.96% on ``VDD``, 2.32% on ``VSS``          T14 and P11
-=================================================  =========  ========  ==========================================  =============
+=================================================  =========  ========  ================================================  =============
+Share                                              Limit      At 0.7 V  Measured                                          Run
+=================================================  =========  ========  ================================================  =============
+partition, from its M7 pins                        0.6%       4.2 mV    0.46% (3.20 mV) on ``VDD``, 0.42% on ``VSS``        P11
+top, from the bumps to the partition pins          1.8%       12.6 mV   1.28% (8.98 mV) on ``VDD``, 1.43% on ``VSS``        T14
+both levels, at 1.25 times power-virus power       3.0%       21.0 mV   1.96% on ``VDD``, 2.32% on ``VSS``                T14 and P11
+=================================================  =========  ========  ================================================  =============
 
 The combined figure is the project's IR tile map (``make ir-map``), which adds both levels' drops per 20 um tile and takes each instance at its higher drop of the ring-fill and steady-state windows. The block draws 356.4 mW on the power virus in the steady-state window (T14), with each partition at 40.65 mW (P11).
 

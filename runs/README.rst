@@ -28,7 +28,7 @@ P8   partition  ECO, written before RCX    +7.2      0         +4.8             
 P9   partition  sign-off of P8             +10.2     0         +4.8                n/a       0          SIGNOFF PASS, 29 checks
 T8   top        global route, new grid     +0.8      0         +1.4                0         n/a        stopped in detailed route
 P10  partition  clean rebuild, sign-off    +10.2     0         +4.8                0         0          SIGNOFF FAIL on ir alone
-T9   top        detailed route, to 6_final +69.0     0         -19.0               0         0          35,074 cells of its own
+T9   top        detailed route to 6_final  +69.0     0         -19.0               0         0          35,074 cells of its own
 T10  top        sign-off of T9 before ECO  +32.6     0         -9.0                n/a       0          electrical, slack fail
 P11  partition  ECO with rail ends         +7.2      0         +4.8                n/a       0          SIGNOFF PASS, IR 0.46%
 T11  top        detailed route, 6_final    +47.8     0         -18.7               0         0          1.5 um mesh, slew margin
