@@ -63,10 +63,12 @@ define top_stage
 endef
 
 TOP_ECO := $(TOP_WORK)/eco
+TOP_ECO_SECOND := $(TOP_ECO)/second
+TOP_ECO_THIRD := $(TOP_ECO)/third
 TOP_ECO_CORES ?= 8
 TOP_SIGNOFF_VIEWS ?= build/sfe_partition/views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-eco-third top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
 
 top-synth: partition-early-abstract
 	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
@@ -90,43 +92,74 @@ top-route: top-grt
 top-final: top-route partition-stream
 	$(call top_stage,final,route,$(TOP_FINAL_VARIABLES),$(TOP_FINAL_FILES),clean_finish,do-final)
 
+# eco_route: ECO folder and log name. A route stopped by DRT-1231 starts again with more nets cleared.
+define eco_route
+	for attempt in 1 2 3 4; do \
+		before=$$(cat $(1)/cleared_nets.txt 2>/dev/null | wc -l); \
+		if $(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) ECO_DIR=$(abspath $(1)) \
+			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_$$attempt; then \
+			break; \
+		fi; \
+		after=$$(cat $(1)/cleared_nets.txt 2>/dev/null | wc -l); \
+		if [ $$after -le $$before ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+	done
+endef
+
+TOP_ECO_INPUTS = flow/sfe/eco.tcl flow/sfe/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
+	$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib
+
 # the closing ECO repairs the routed top against the views that sign-off reads
 top-eco: top-final partition-abstract
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) eco final $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
-		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco_extract.tcl flow/sfe/eco.tcl flow/sfe/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
-		$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib; then \
+		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' flow/sfe/eco_extract.tcl $(TOP_ECO_INPUTS); then \
 		rm -rf $(TOP_ECO) && \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
 			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract && \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
 			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
-		for attempt in 1 2 3 4; do \
-			before=$$(cat $(TOP_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
-			if $(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
-				run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$attempt; then \
-				break; \
-			fi; \
-			after=$$(cat $(TOP_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
-			if [ $$after -le $$before ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
-		done && \
+		$(call eco_route,$(TOP_ECO),7_eco_route) && \
 		$(TOP_STAGE) stamp $(TOP_STAGES) eco; \
 	fi
 
-top-stream: top-eco partition-stream
-	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream eco $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
+# eco_round: stage, previous stage, folder of the previous round, folder, log name
+define eco_round
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) $(1) $(2) $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
+		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' $(TOP_ECO_INPUTS); then \
+		rm -rf $(4) && mkdir -p $(4) && \
+		cp $(3)/7_eco.spef $(4)/7_eco_source.spef && \
+		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
+			ECO_SOURCE=$(abspath $(3))/7_eco.odb ECO_DIR=$(abspath $(4)) \
+			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco.tcl RUN_LOG_NAME_STEM=$(5) && \
+		$(call eco_route,$(4),$(5)_route) && \
+		$(TOP_STAGE) stamp $(TOP_STAGES) $(1); \
+	fi
+endef
+
+# Each round repairs the routed and extracted result of the one before. A round's repair times a net that it
+# changes on an estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby.
+# Once routed, the path from partition7's drain_data[59] into merger3 came 15 ps faster than the first round had
+# assumed, and the second round's route took 4.3 fF off partition7's drain_data[122].
+top-eco-second: top-eco
+	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second)
+
+top-eco-third: top-eco-second
+	$(call eco_round,third,second,$(TOP_ECO_SECOND),$(TOP_ECO_THIRD),7_eco_third)
+
+top-stream: top-eco-third partition-stream
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream third $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
 		flow/sfe/names.tcl flow/sfe/net_names.tcl flow/sfe/stream.tcl flow/lib/split_short_segments.py $(TOP_PARTITION_GDS); then \
-		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
-		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
+		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_THIRD)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
+		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_THIRD)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
 		$(TOP_STAGE) stamp $(TOP_STAGES) stream; \
 	fi
 
 # insertion delay of the top's registers and the partitions' clock pins at SS and FF, one session a corner
-top-clock-figures: top-eco
+top-clock-figures: top-eco-third
 	for corner in slow fast; do \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/sfe/clock_figures.tcl \
-			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO))/7_eco.odb \
-			CLOCK_SPEF=$(abspath $(TOP_ECO))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO))/clock_$$corner.txt || exit 1; \
-		cat $(TOP_ECO)/clock_$$corner.txt; \
+			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO_THIRD))/7_eco.odb \
+			CLOCK_SPEF=$(abspath $(TOP_ECO_THIRD))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO_THIRD))/clock_$$corner.txt || exit 1; \
+		cat $(TOP_ECO_THIRD)/clock_$$corner.txt; \
 	done
 
 # reports for one stage, 3_place by default, without rebuilding it
@@ -154,5 +187,5 @@ top-picture: top-place
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/sfe/picture.tcl
 
 top-picture-routed: top-stream
-	klayout -zz -rd gds=$(TOP_ECO)/sfe.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
+	klayout -zz -rd gds=$(TOP_ECO_THIRD)/sfe.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
 		-r flow/lib/gds_picture.py

@@ -162,7 +162,9 @@ foreach net $touched {
 puts "eco: [llength $touched] nets rerouted"
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -end_incremental -congestion_report_file $output/congestion.rpt
+# a later round's nets can cross gcells that the routed wires already fill past the global router's reduced
+# capacity (GRT-0116 in the third round), so the detailed router is left to settle them
+global_route -end_incremental -allow_congestion -congestion_report_file $output/congestion.rpt
 
 # placed and globally routed
 # detailed routing runs in sessions of its own from this database, so that a stopped route can start again from it
