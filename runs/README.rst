@@ -36,6 +36,8 @@ T12  top        T11's ECO, sign-off        +23.1     0         -9.8             
 T13  top        second ECO on T12          stopped   n/a       n/a                 n/a       n/a        DRT-1231 in iteration 2
 P12  partition  clean rebuild, sign-off    +10.2     0         +4.8                0         0          SIGNOFF PASS, equals P11
 T14  top        from RTL, ECO, sign-off    +7.3      0         +0.8                0         0          SIGNOFF PASS, 29 checks
+T15  top        second ECO round on T14    +13.7     0         +1.7                n/a       0          SIGNOFF PASS, flat -0.3 ps
+T16  top        third ECO round on T15     +17.2     0         +3.2                n/a       0          SIGNOFF PASS, flat -0.1 ps
 ===  =========  =========================  ========  ========  ==================  ========  =========  ============================
 
 Records
@@ -325,6 +327,35 @@ Its whole sign-off (``signoff run signoff/sfe.toml --record -j 15``, 45 minutes,
 
 The clock figures of the ECO's database (``doc/physical.rst``) put the top's registers at 938.4 to 1,039.6 ps at SS and 635.5 to 705.1 ps at FF, and the partitions' registers 13 to 39 ps before the top's median at SS.
 
-Flat timing on T14 and P11 (``make flat-timing``, ``runs/flat_timing.txt``) meets setup with +7.3 ps at SS and hold with +8.5 ps at SS, and misses hold by 6.1 ps at FF on five paths from the drain registers of partition7 and partition4 into the mergers' queue entries, 28.1 ps in all, against 12.7 ps in T12. The partition's fast view holds one delay for each arc, 232 ps from ``clk`` to ``drain_data[59]``, where the flat netlist's earliest path reaches that pin about 45 ps sooner, more than the ECO's 10% early derate covers. The item stays in ``signoff/pending``. Closing it needs an ECO that times hold on the flat netlist, or on the partition's earliest clock-to-output, and that was not run.
+Flat timing on T14 and P11 (``make flat-timing``, ``runs/flat_timing.txt``) meets setup with +7.3 ps at SS and hold with +8.5 ps at SS, and misses hold by 6.1 ps at FF on five paths from the drain registers of partition7 and partition4 into the mergers' queue entries, 28.1 ps in all, against 12.7 ps in T12. The cause was first read as a gap of about 45 ps between the partition's fast view and the flat netlist. Record T15 measures it and finds the reroute after the ECO's repair instead.
 
 On T14 and P11 the project's other scripts pass: the combined IR tile map (``runs/ir_tile_map_after.txt`` and ``.png``) reads 13.75 mV (1.96%) on VDD and 16.26 mV (2.32%) on VSS against 21.0 mV, the scan flush passes all 36 chains of the top and the 4 of the partition (``runs/scan_flush.txt``), the SLVT share is 2.2% at the top and 6.7% at the partition, the top's 31 floorplan checks pass and the cell breakdown passes. ``make handoff handoff-check`` built every view from T14 and P11 and passed all 59 top and 40 partition read-back items.
+
+T15, a second ECO round on T14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of T14 missed hold at FF on paths from partition7 into ``merger3``. The worst, from partition7's ``drain_data[59]`` into ``merger3.south_queue.storage_entry[1]``, had +3.7 ps in the closing ECO's own timing of the routed T14 database before repair, with the partitions' arcs at 10% early, so the ECO left it alone. The ECO did put a hold buffer on another load of the same partition output. Once routed, that output's net was lighter, the partition's arc came 4.3 ps sooner and the path's own hold buffer 10.5 ps faster, and the same timing of the ECO's result read -11.1 ps. The ECO's repair cannot extract a net that it changes and times it on the tool's estimate, so it could not see this.
+
+The partition's view is close to the flat netlist on this path. It gives 237.3 ps from ``clk`` to ``drain_data[59]`` at the top's load, 225.4 ps with the 5% early derate, and the flat netlist reaches that pin about 8 ps sooner. The ECO's 10% early derate on the partitions replaces the 5% of the constraints and covers that gap. The T14 record's reading of a 45 ps gap was wrong.
+
+T15 adds a second ECO round (``make top-eco-second``), which runs the same ECO script on the routed and extracted result of the first. It found 103 endpoints under its 3 ps hold margin, the worst at -11.1 ps on the path above, added 57 hold buffers, swapped two cells to a faster flavour for setup, and routed clean in one session of 51 minutes (985, 406, 400, 4 and 0 violations). The ECO's extraction of the result gave +3.9 ps of setup and +1.7 ps of hold without the partitions' derate.
+
+Its whole sign-off (``signoff run signoff/sfe.toml --record -j 15``, 45 minutes) gives SIGNOFF PASS with 29 checks passed. Setup meets with +13.7 ps at SS and hold with +1.7 ps at FF on ``egress3.buffer.entries[127]`` into ``egress3.buffer.head_data[127]``, +12.1 ps at TT and +18.8 ps at SS. The drop is 1.43% (10.04 mV), the port register skew 46.4 ps, the clock slew 21.2 ps and the power 356.5 mW, within 0.1 of T14's figures.
+
+Flat timing on T15 and P11 meets setup with +10.2 ps at SS and hold with +13.6 ps at SS, and misses hold at FF by 0.3 ps on one path, from partition7's ``drain_data[122]`` into ``merger3.south_queue.storage_entry[1]``. The second round did not touch that net, but its route rewired it from 12.6 to 8.3 fF, and in the ECO's timing the path fell from above the margin to -6.7 ps. The third round's first try stopped in its incremental global route::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The ECO's nets can cross gcells that the routed wires already fill past the global router's reduced capacity, so ``flow/sfe/eco.tcl`` now leaves that congestion to the detailed router (``-allow_congestion``). The first two rounds' global routes had no congestion, so the option leaves their results as they were, and their stages were marked done without a rerun. A clean rebuild runs them again.
+
+T16, a third ECO round on T15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third round (``make top-eco-third``) found 17 endpoints under its margin, the worst at -6.7 ps on partition7's ``drain_data[122]`` into ``merger3``, added 6 hold buffers, swapped one cell to a faster flavour for setup, and routed clean in one session of 53 minutes (326, 261, 261, 2, 2 and 0 violations). The ECO's extraction of the result gave +7.3 ps of setup and +3.2 ps of hold without the partitions' derate. The top holds 37,600 cells of its own (``make cell-breakdown``), 3,301 of them hold buffers, at the mergers (2,052), the ingress registers (1,049) and egress (149).
+
+Its whole sign-off (``signoff run signoff/sfe.toml --record -j 15``, 45 minutes, ``runs/sfe_signoff.txt``) gives SIGNOFF PASS with 29 checks passed, on the signed-off partition of P11. Setup meets with +17.2 ps at SS and hold with +3.2 ps at FF, +12.2 ps at TT and +18.8 ps at SS (``runs/sfe_signoff_worst_paths.txt``). The worst setup path runs from ``m_axis1_tready`` into ``egress1.out_valid`` and the worst hold path inside ``egress1``. DRC passes with 376,163 markers in 19 rules that sign-off does not judge, and LVS, electrical, clocks (port register skew 46.4 ps, clock slew 21.2 ps), crossings, equivalence, all 18 gate-level runs, mutants and ``levels`` pass. The static drop is 1.28% (8.98 mV) on VDD and 1.43% (10.04 mV) on VSS at 356.5 mW.
+
+Flat timing on T16 and P11 (``make flat-timing``, ``runs/flat_timing.txt``) meets setup with +10.2 ps at SS and hold with +13.9 ps at SS, and misses hold at FF by 0.1 ps on the same path as T15, from partition7's ``drain_data[122]`` into ``merger3.south_queue.storage_entry[1]``, which still has no hold buffer. The third round's repair saw that path at -6.7 ps and added no cell to its net. A session that repeated the round on T15's database up to the end of its repair, at four threads, read the path at +7.6 ps there, with its partition arc 1.8 ps later and its wire 11.2 ps slower than before, while the net's connections are the same before and after. The repair most likely tried changes on that net and took them back, which left the net timed on the tool's wire load estimate (``EST-0027``, no estimated parasitics) in place of its extraction. The ECO's endpoint pass read the same figures and found nothing under the margin. A probe session that called ``estimate_parasitics -placement`` ahead of reading the SPEF, so that a changed net would be estimated from its placement, stopped in ``repair_design`` with ``EST-0104`` (inconsistent parasitics state), so that order does not serve. A round that buffers the endpoints under its margin from a fresh timing of the extraction, before any repair touches their nets, would not rest on the estimate. It was not run, and any change to the ECO script reruns all three rounds, about three hours.
+
+On T16 and P11 the project's other scripts pass. The combined IR tile map (``runs/ir_tile_map_after.txt`` and ``.png``) reads 13.75 mV (1.96%) on VDD and 16.26 mV (2.32%) on VSS against 21.0 mV, the scan flush passes all 36 chains of the top and the 4 of the partition (``runs/scan_flush.txt``), the SLVT share is 2.2% at the top and 6.7% at the partition, the top's 31 floorplan checks pass and the cell breakdown passes. ``make handoff handoff-check`` built every view from T16 and P11 and passed all 59 top and 40 partition read-back items and both GDS read-backs. The clock figures of the last round's database (``make top-clock-figures``) equal T14's within 0.1 ps.
+
