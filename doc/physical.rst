@@ -54,36 +54,36 @@ After the tree, ``flow/sfe/clock.tcl`` trims the groups and the two branches. It
 
 The tree step estimates clock wires on M5 and placed the top's registers at 947 to 983 ps at SS.
 
-The table below was measured on T16 after the last round of its closing ECO, one session a corner, with the script of ``make top-clock-figures`` on the ECO's database and its own extraction, in which the nets of the scripted distribution are renamed apart from their buffers and keep their parasitics. The partitions' registers are placed at their clock pin's arrival plus the insertion delay of the partition's view at that corner.
+The table below was measured on T17 after the last round of its closing ECO, one session a corner, with the script of ``make top-clock-figures`` on the ECO's database and its own extraction, in which the nets of the scripted distribution are renamed apart from their buffers and keep their parasitics. The partitions' registers are placed at their clock pin's arrival plus the insertion delay of the partition's view at that corner.
 
 ================================  ========================  ========================
-Figure, T16 after its ECO         SS                        FF
+Figure, T17 after its ECO         SS                        FF
 ================================  ========================  ========================
-top registers, min to max         938.4 to 1,039.6 ps       635.5 to 705.2 ps
-top registers, median             1,014.9 ps                684.5 ps
-spread                            101.2 ps                  69.6 ps
+top registers, min to max         938.4 to 1,042.0 ps       635.7 to 708.0 ps
+top registers, median             1,014.9 ps                684.6 ps
+spread                            103.6 ps                  72.3 ps
 partition clock pins              675.1 to 700.5 ps         468.7 to 491.4 ps
 partition view insertion          301.0 ps                  205.1 ps
 partition registers               976.2 to 1,001.6 ps       673.8 to 696.5 ps
 ================================  ========================  ========================
 
-At SS the partitions' registers lie 13 to 39 ps before the median of the top's registers, and at FF between 11 ps before and 12 ps after it. T9's figures, read on a SPEF that had lost the clock nets' parasitics, gave 615.7 to 706.0 ps at SS and are superseded. Sign-off of T16 passes the port register skew and the clock slew limits, as did T14's, whose figures were the same but for 0.1 ps.
+At SS the partitions' registers lie 13 to 39 ps before the median of the top's registers, and at FF between 11 ps before and 12 ps after it. T9's figures, read on a SPEF that had lost the clock nets' parasitics, gave 615.7 to 706.0 ps at SS and are superseded. Sign-off of T17 passes the port register skew and the clock slew limits. The fourth round's route moved the latest registers 2.4 ps at SS and 2.9 ps at FF from T14's figures.
 
-T5's stock tree spread the top's registers over 829 to 1,213 ps at SS, 384 ps against T16's 101.2 ps, and failed the port register skew and clock slew limits.
+T5's stock tree spread the top's registers over 829 to 1,213 ps at SS, 384 ps against T17's 103.6 ps, and failed the port register skew and clock slew limits.
 
 Hold buffers
 ------------
 
-T16 carries 3,301 hold buffers, against 3,238 in T14, 2,858 in T12, 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``), so the aim of well below T6's count is not met. The mergers take 2,052 of them, on the paths from the partitions' drain outputs, and the three rounds of the closing ECO added 502, most of them there, since the rounds time the partitions' arcs 10% early. The ingress paths take 1,049. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle would shorten the tree and cut both counts, and no run has tried it.
+T17 carries 3,319 hold buffers, against 3,238 in T14, 2,858 in T12, 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``), so the aim of well below T6's count is not met. The mergers take 2,070 of them, on the paths from the partitions' drain outputs, and the four rounds of the closing ECO added 520, most of them there, since the rounds time the partitions' arcs 10% early. The ingress paths take 1,049. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle would shorten the tree and cut both counts, and no run has tried it.
 
 Closing ECO
 -----------
 
-The top closes timing on its routed database in three rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/sfe/eco_route.tcl``). The first round extracts the final database of the flow, and each later round starts from the routed database and the extraction of the round before.
+The top closes timing on its routed database in four rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/sfe/eco_route.tcl``). The first round extracts the final database of the flow, and each later round starts from the routed database and the extraction of the round before.
 
 A round times the layout against the partition views that sign-off reads. It repairs slew and capacitance with 10% margin, setup with 8 ps and hold with 3 ps, legalizes only the new and resized cells, and routes again the nets that they touch. The partitions' arcs are timed 10% early in place of the constraints' 5%, because the partition's fast view reaches a drain output about 8 ps later than the flat netlist does (record T15).
 
-One round did not suffice. Its repair cannot extract a net that it changes and times it on the tool's estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby, so a path can come out faster than the repair assumed. After the first round the path from partition7's ``drain_data[59]`` into ``merger3`` had lost 15 ps, and after the second a rewired partition output left flat timing 0.3 ps short. Each round finds fewer endpoints under the margin. After the third, flat timing still misses hold by 0.1 ps at FF on partition7's ``drain_data[122]``, a path that the third round's repair counted as mended after it had timed the net on a wire load estimate (record T16).
+One round did not suffice. Its repair cannot extract a net that it changes and times it on the tool's estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby, so a path can come out faster than the repair assumed. After the first round the path from partition7's ``drain_data[59]`` into ``merger3`` had lost 15 ps, and after the second a rewired partition output left flat timing 0.3 ps short. Each round finds fewer endpoints under the margin. After the third, flat timing still missed hold by 0.1 ps at FF on partition7's ``drain_data[122]``, a path that the third round's repair counted as mended after it had timed the net on a wire load estimate (record T16). The fourth round therefore buffers its hold endpoints from a fresh timing of the extraction before any other repair touches a net, and flat timing then passes (T17).
 
 ======  ================================  ======================  ===========================================
 Round   Hold endpoints under 3 ps, worst  Cells added or resized  Detailed route
@@ -91,6 +91,7 @@ Round   Hold endpoints under 3 ps, worst  Cells added or resized  Detailed route
 first   607, -17.1 ps                     457                     3,460 to 0 violations, two sessions, 98 min
 second  103, -11.1 ps                     59                      985 to 0 violations, 51 min
 third   17, -6.7 ps                       7                       326 to 0 violations, 53 min
+fourth  18, -6.5 ps                       19                      277 to 0 violations, 44 min
 ======  ================================  ======================  ===========================================
 
-The figures are those of T14, T15 and T16. A round's incremental global route leaves congestion to the detailed router, since the ECO's few nets can cross gcells that the routed wires already fill past the global router's reduced capacity. The third round stopped there once before this was allowed.
+The figures are those of T14, T15, T16 and T17. A round's incremental global route leaves congestion to the detailed router, since the ECO's few nets can cross gcells that the routed wires already fill past the global router's reduced capacity. The third round stopped there once before this was allowed.

@@ -65,10 +65,11 @@ endef
 TOP_ECO := $(TOP_WORK)/eco
 TOP_ECO_SECOND := $(TOP_ECO)/second
 TOP_ECO_THIRD := $(TOP_ECO)/third
+TOP_ECO_FOURTH := $(TOP_ECO)/fourth
 TOP_ECO_CORES ?= 8
 TOP_SIGNOFF_VIEWS ?= build/sfe_partition/views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-eco-third top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-eco-third top-eco-fourth top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
 
 top-synth: partition-early-abstract
 	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
@@ -121,13 +122,13 @@ top-eco: top-final partition-abstract
 		$(TOP_STAGE) stamp $(TOP_STAGES) eco; \
 	fi
 
-# eco_round: stage, previous stage, folder of the previous round, folder, log name
+# eco_round: stage, previous stage, folder of the previous round, folder, log name, ECO settings of the round
 define eco_round
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) $(1) $(2) $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
-		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)' $(TOP_ECO_INPUTS); then \
+		'$(TOP_SETTINGS) eco_cores=$(TOP_ECO_CORES)$(if $(6), $(6))' $(TOP_ECO_INPUTS); then \
 		rm -rf $(4) && mkdir -p $(4) && \
 		cp $(3)/7_eco.spef $(4)/7_eco_source.spef && \
-		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) \
+		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) $(6) \
 			ECO_SOURCE=$(abspath $(3))/7_eco.odb ECO_DIR=$(abspath $(4)) \
 			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco.tcl RUN_LOG_NAME_STEM=$(5) && \
 		$(call eco_route,$(4),$(5)_route) && \
@@ -145,21 +146,25 @@ top-eco-second: top-eco
 top-eco-third: top-eco-second
 	$(call eco_round,third,second,$(TOP_ECO_SECOND),$(TOP_ECO_THIRD),7_eco_third)
 
-top-stream: top-eco-third partition-stream
-	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream third $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
+# the fourth round buffers its hold endpoints before any other repair
+top-eco-fourth: top-eco-third
+	$(call eco_round,fourth,third,$(TOP_ECO_THIRD),$(TOP_ECO_FOURTH),7_eco_fourth,ECO_ENDPOINTS_FIRST=1)
+
+top-stream: top-eco-fourth partition-stream
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream fourth $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
 		flow/sfe/names.tcl flow/sfe/net_names.tcl flow/sfe/stream.tcl flow/lib/split_short_segments.py $(TOP_PARTITION_GDS); then \
-		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_THIRD)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
-		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_THIRD)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
+		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_FOURTH)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
+		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_FOURTH)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
 		$(TOP_STAGE) stamp $(TOP_STAGES) stream; \
 	fi
 
 # insertion delay of the top's registers and the partitions' clock pins at SS and FF, one session a corner
-top-clock-figures: top-eco-third
+top-clock-figures: top-eco-fourth
 	for corner in slow fast; do \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/sfe/clock_figures.tcl \
-			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO_THIRD))/7_eco.odb \
-			CLOCK_SPEF=$(abspath $(TOP_ECO_THIRD))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO_THIRD))/clock_$$corner.txt || exit 1; \
-		cat $(TOP_ECO_THIRD)/clock_$$corner.txt; \
+			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO_FOURTH))/7_eco.odb \
+			CLOCK_SPEF=$(abspath $(TOP_ECO_FOURTH))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO_FOURTH))/clock_$$corner.txt || exit 1; \
+		cat $(TOP_ECO_FOURTH)/clock_$$corner.txt; \
 	done
 
 # reports for one stage, 3_place by default, without rebuilding it
@@ -187,5 +192,5 @@ top-picture: top-place
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/sfe/picture.tcl
 
 top-picture-routed: top-stream
-	klayout -zz -rd gds=$(TOP_ECO_THIRD)/sfe.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
+	klayout -zz -rd gds=$(TOP_ECO_FOURTH)/sfe.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
 		-r flow/lib/gds_picture.py

@@ -83,6 +83,39 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered by [$buffer getName]"
 }
 
+# a buffer at each hold endpoint under the margin, in up to three passes
+set count 0
+proc buffer_hold_endpoints {} {
+  global count
+  set hold_buffer $::env(ECO_HOLD_BUFFER)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set start $count
+  for {set round 0} {$round < 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+      set endpoint [get_full_name [$path pin]]
+      if {[llength [get_ports -quiet $endpoint]] == 0} {
+        lappend endpoints $endpoint
+      }
+    }
+    if {[llength $endpoints] == 0} {
+      break
+    }
+    foreach endpoint [lsort -unique $endpoints] {
+      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $endpoint] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      incr count
+    }
+  }
+  return [expr {$count - $start}]
+}
+
+# hold endpoints before repair
+# A later round buffers its hold endpoints while every net still has its extraction. repair_timing times a net
+# that it tries and takes back on a wire load estimate, which hid a 6.7 ps hold miss from the third round.
+if {[info exists ::env(ECO_ENDPOINTS_FIRST)] && $::env(ECO_ENDPOINTS_FIRST)} {
+  puts "eco: [buffer_hold_endpoints] hold buffers inserted at endpoints before repair"
+}
+
 # slew, capacitance and fanout
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
@@ -92,26 +125,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 
 # hold endpoints left by repair_timing
-set hold_buffer $::env(ECO_HOLD_BUFFER)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set count 0
-for {set round 0} {$round < 3} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-    set endpoint [get_full_name [$path pin]]
-    if {[llength [get_ports -quiet $endpoint]] == 0} {
-      lappend endpoints $endpoint
-    }
-  }
-  if {[llength $endpoints] == 0} {
-    break
-  }
-  foreach endpoint [lsort -unique $endpoints] {
-    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $endpoint] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    incr count
-  }
-}
-puts "eco: $count hold buffers inserted at endpoints"
+set inserted [buffer_hold_endpoints]
+puts "eco: $inserted hold buffers inserted at endpoints"
 
 # legalize the changed cells alone
 set changed {}

@@ -4,34 +4,34 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 ![The routed top: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T16 (SIGNOFF PASS, 29 checks), after three rounds of its closing ECO. Flat timing across the two levels still misses hold by 0.1 ps at FF on one partition-to-merger path, the hold buffer count has not fallen as planned, and release 1.0 has not been made, since no clean rebuild of the top has been run. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
+Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T17 (SIGNOFF PASS, 29 checks), after four rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. The hold buffer count has not fallen as planned, and release 1.0 has not been made, since no clean rebuild of the top has been run. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 29 checks | P11, P12, T16 |
-| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition +10.2 ps; top +17.2 ps | P11, T16 |
-| Hold at FF, 8 ps uncertainty | met in every mode | partition +4.8 ps; top +3.2 ps | P11, T16 |
-| Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold +13.9 ps at SS and -0.1 ps at FF on one path, not met | `make flat-timing`, T16 and P11 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 29 checks | P11, P12, T17 |
+| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition +10.2 ps; top +20.6 ps | P11, T17 |
+| Hold at FF, 8 ps uncertainty | met in every mode | partition +4.8 ps; top +0.3 ps | P11, T17 |
+| Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold +16.5 ps at SS and +0.3 ps at FF, met | `make flat-timing`, T17 and P11 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
 | Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P11 |
-| Top channels | at most 12 um | 6.48 um, 31 floorplan checks pass | T16, `make top-check` |
-| SLVT share | at most 35% per level | partition 6.7%, top 2.2% | `make slvt`, P11, T16 |
+| Top channels | at most 12 um | 6.48 um, 31 floorplan checks pass | T17, `make top-check` |
+| SLVT share | at most 35% per level | partition 6.7%, top 2.2% | `make slvt`, P11, T17 |
 | Static IR drop inside a partition | 0.6% at power-virus power | 0.46% (3.20 mV) on VDD and 0.42% on VSS, steady window | P11 |
-| Static IR drop of the top alone | its 1.8% share | 1.28% on VDD and 1.43% on VSS | T16 |
-| Combined IR drop | 3% at 1.25 times power-virus power | 1.96% on VDD and 2.32% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T16 and P11 |
-| Power on the power virus, steady window | within the limits | partition 40.65 mW, top 356.5 mW | P11, T16 |
+| Static IR drop of the top alone | its 1.8% share | 1.28% on VDD and 1.43% on VSS | T17 |
+| Combined IR drop | 3% at 1.25 times power-virus power | 1.96% on VDD and 2.32% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T17 and P11 |
+| Power on the power virus, steady window | within the limits | partition 40.65 mW, top 356.5 mW | P11, T17 |
 | SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW in the ring fill | P9 |
-| Egress throughput | 4 copies per cycle | 4.00 | P11, T16, `+test=workload` |
+| Egress throughput | 4 copies per cycle | 4.00 | P11, T17, `+test=workload` |
 | Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | P11, `+test=throughput` |
 | Port to first bank write | at most 7 cycles | 7, measured in every bench run at both levels | P11, `first_write_cycles` |
 | Pick-and-clear loop | one cycle | 1, measured in every bench run at both levels | P11, `pick_loop_cycles` |
-| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists and in all 18 gate-level runs of the routed top | P11, T16 (gatesim) |
-| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P11 and T16 | `make scan-flush` |
+| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists and in all 18 gate-level runs of the routed top | P11, T17 (gatesim) |
+| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P11 and T17 | `make scan-flush` |
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P11, `make cell-breakdown` |
-| Top size | about 16,000 cells of its own | 24,355 after synthesis, 37,600 routed, 3,301 of them hold buffers | T16, `make cell-breakdown` |
-| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T16 |
+| Top size | about 16,000 cells of its own | 24,355 after synthesis, 37,618 routed, 3,319 of them hold buffers | T17, `make cell-breakdown` |
+| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T17 |
 | CI | about 20 minutes | 649 s in a clean clone of commit `868f9b3` with an empty HOME, 6 of 6 steps passed | `.ci/run` |
 
 ## Status
@@ -40,18 +40,17 @@ The RTL of both levels, the reference model and the self-checking testbench are 
 
 The partition is signed off. Its rows that end beside an SRAM's halo had stopped short of the nearest M5 strap, which left the cells at a row end 5.3 um of rail from the grid. The partition's ECO now extends those rails over the next strap, and the drop fell from 0.61% to 0.46% against 0.6% (P11). A fresh clone with an empty build folder rebuilt the partition and its sign-off gave the same 154 figures (P12).
 
-The top is signed off. T14 built it from RTL with the committed flow, and T15 and T16 added the second and third rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. Sign-off passes all 29 checks with +17.2 ps of setup at SS and +3.2 ps of hold at FF (T16). The hand-off views are built from T16 and P11 and read back (`make handoff handoff-check`).
+The top is signed off. T14 built it from RTL with the committed flow, and T15, T16 and T17 added the second, third and fourth rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. The fourth round buffers its hold endpoints before any other repair, while every net still has its extraction. Sign-off passes all 29 checks with +20.6 ps of setup at SS and +0.3 ps of hold at FF, and flat timing passes with +10.2 ps of setup and +0.3 ps of hold (T17). The hand-off views are built from T17 and P11 and read back (`make handoff handoff-check`).
 
 These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Flat timing across the levels | hold -0.1 ps at FF on one path, partition7's `drain_data[122]` into `merger3` (T16 and P11) | the third ECO round timed that net on the tool's wire load estimate after trying changes on it and left it without a hold buffer. A round that buffers the endpoints from a fresh timing of the extraction before any other repair was not run. A change to the ECO script reruns all three rounds, about three hours |
-| Hold buffers at the top | 3,301 against 3,162 in T6, not well below it (T16) | the mergers take 2,052 on the partitions' drain outputs and the ingress 1,049, behind a clock tree of about 1 ns at SS. A clock pin nearer the spine's middle was not tried |
-| Fast view of the top | latest insertion 463.1 ps, where STA gives 700 ps | `write_timing_model`'s max clock tree path at FF, cause not found, written in *Integration notes* |
-| Release 1.0 | not made | no clean rebuild of the top from an empty build folder has been run, and flat timing fails |
+| Hold buffers at the top | 3,319 against 3,162 in T6, not well below it (T17) | the mergers take 2,070 on the partitions' drain outputs and the ingress 1,049, behind a clock tree of about 1 ns at SS. A clock pin nearer the spine's middle was not tried |
+| Fast view of the top | latest insertion 669.4 ps at FF in T17, in line with STA's 700 ps, where the views of T12, T14 and T16 gave 463.1 ps | the cause of the earlier figure inside `write_timing_model` was not found, and the read-back does not compare the latest insertion with STA |
+| Release 1.0 | not made | no clean rebuild of the top from an empty build folder has been run |
 
-Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, the slew buffers of global route and its hold buffers, and both are below the ceilings of the specification's limits. `signoff/pending` lists the flat timing miss.
+Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, the slew buffers of global route and its hold buffers, and both are below the ceilings of the specification's limits. `signoff/pending` is empty, since nothing that sign-off or the project's scripts judge still fails.
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks and the cell breakdown.
 
@@ -81,7 +80,7 @@ The project needs these tools, all installed on the build machine and used where
 | `make top-place` | the top from RTL to placement, against views of the partition taken after its clock tree |
 | `make top-final` | the top's clock tree, routing and final report, against views of the routed partition |
 | `make top-eco` | the first round of the top's closing ECO on its routed database: extraction, repair and placement, then detailed routing in sessions of its own (`flow/sfe/eco*.tcl`) |
-| `make top-eco-second`, `make top-eco-third` | the second and third rounds, each on the routed and extracted result of the round before |
+| `make top-eco-second`, `make top-eco-third`, `make top-eco-fourth` | the second, third and fourth rounds, each on the routed and extracted result of the round before |
 | `make top-stream` | the top's nets renamed apart from its instances and its GDS with the partitions merged in, which sign-off reads |
 | `make top-clock-figures` | insertion delay of the top's registers and the partitions' clock pins at SS and FF |
 | `make cell-breakdown` | each level's cells by class, against the planned counts |
