@@ -20,12 +20,17 @@ ci:
 clean:
 	rm -rf build/*
 
-# every level from RTL to GDS, the sign-off of each, and the project's own scripts
+# every level from RTL to GDS, the sign-off of each, the project's own scripts and the hand-off views
+# the partition's sign-off runs beside the top's flow, so it takes fewer cores
+SIGNOFF_CORES ?= 15
+SIGNOFF_PARTITION_CORES ?= 6
+
 signoff-partition: partition-abstract partition-stream
-	signoff run signoff/sfe_partition.toml --out build/signoff/sfe_partition
+	signoff run signoff/sfe_partition.toml --record -j $(SIGNOFF_PARTITION_CORES) --out build/signoff/sfe_partition
 
 signoff-top: signoff-partition top-stream
-	signoff run signoff/sfe.toml --out build/signoff/sfe
+	signoff run signoff/sfe.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sfe
 
 signoff: signoff-top
-	$(MAKE) scan-flush flat-timing ir-map slvt
+	tests/xcheck/run.sh
+	$(MAKE) partition-check top-check scan-flush flat-timing ir-map slvt cell-breakdown handoff

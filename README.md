@@ -85,7 +85,7 @@ The project needs these tools, all installed on the build machine and used where
 | `make top-clock-figures` | insertion delay of the top's registers and the partitions' clock pins at SS and FF |
 | `make cell-breakdown` | each level's cells by class, against the planned counts |
 | `make handoff`, `make handoff-check` | the views for chip integration, built from the final databases and read back |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts |
+| `make -j2 signoff` | both levels from RTL to GDS, the partition's flow beside the top's, then `signoff run --record` at each level, the project's own scripts and the hand-off views |
 
 `build/` holds every result and is never committed. A stage is rebuilt when the content of its inputs changes, as recorded by `flow/lib/stage.tcl`.
 
