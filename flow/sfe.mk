@@ -12,7 +12,8 @@ TOP_NUM_CORES ?= 8
 # the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's goals within a stage run one at a time, since under make -j its make would start them together
+TOP_ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TOP_WORK)/flow \

@@ -11,7 +11,8 @@ PARTITION_NUM_CORES ?= 8
 # the platform overwrites DONT_USE_CELLS from a design config, so the list goes on the command line
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-PARTITION_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's goals within a stage run one at a time, since under make -j its make would start them together
+PARTITION_ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(PARTITION_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(PARTITION_FLOW) \
