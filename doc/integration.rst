@@ -47,7 +47,7 @@ The partition's views are those that the top's sign-off reads, written from its 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads every view back against its database and constraints, and fails on any mismatch. ``make handoff-check-bad`` shows that it fails on views with a wrong size, a lost pin, an unmarked clock, an arc past its budget, a fast view that is the slow one and the partition's GDS given as the top's. For T17 and P11 every item passed, 59 at the top and 40 at the partition in ``flow/handoff/read_back.tcl``, and 5 and 2 in ``flow/handoff/read_gds.py``.
+``make handoff-check`` reads every view back against its database and constraints, and fails on any mismatch. ``make handoff-check-bad`` shows that it fails on views with a wrong size, a lost pin, an unmarked clock, an arc past its budget, a latest insertion short of STA's, a fast view that is the slow one and the partition's GDS given as the top's. For T17 and P11 every item passed, 63 at the top and 42 at the partition in ``flow/handoff/read_back.tcl``, and 5 and 2 in ``flow/handoff/read_gds.py``.
 
 ================================  ====================================================================  ==============================================================
 Item                              What is compared                                                      T17 and P11
@@ -57,6 +57,7 @@ LEF pins                          pin names and directions against the database'
 Liberty corners                   cell name, ``nom_voltage``, pin list against the LEF                  0.63, 0.7 and 0.77 V, pins equal at each corner
 Liberty clocks                    ``clock : true`` and both clock tree paths on ``clk`` and ``tck``     present at every corner, insertion falling from SS to TT to FF
 Liberty arcs                      every arc related to a clock pin, outputs without an arc              none stray, 8 top outputs without an arc (below)
+Liberty insertion                 latest clock tree path at SS and FF against STA, within 2% or 5 ps    equal to 0.1 ps for ``clk`` and ``tck`` at both levels
 port arcs at SS                   setup and clock-to-output at 5 fF against the max budgets             every sampled port leaves its budget and 28 ps (table below)
 port arcs at FF                   hold and clock-to-output against the min budgets                      every sampled port leaves 8 ps or more
 netlist                           ports of module ``sfe`` against the signal terminals                  779, equal
@@ -112,7 +113,7 @@ Clocks
 
 ``tck`` runs at 25 MHz and is asynchronous to ``clk``. Every crossing between the two passes through ``sfe_synchronizer``, and none needs balancing.
 
-The insertion delays below are the clock tree paths of the hand-off Liberty views (nominal, rising edge, from the pin with no driving cell), as the read-back of T17 and P11 gave them. The mean arrival is that of the views' constraints, from which the budgets count. The earliest top registers are those near the root, and the latest paths end inside the partitions, through their own trees.
+The insertion delays below are the clock tree paths of the hand-off Liberty views (nominal, rising edge, from the pin with no driving cell), as the read-back of T17 and P11 gave them. The mean arrival is that of the views' constraints, from which the budgets count. The earliest top registers are those near the root. At FF the top's latest is a register of ``egress1``'s output buffer, and the partitions' clock pins lie at 441.4 to 463.1 ps.
 
 =======================  ======  ====================  ====================  ======================
 Clock pin                Corner  Earliest (ps)         Latest (ps)           Mean arrival (ps)
@@ -127,7 +128,7 @@ Clock pin                Corner  Earliest (ps)         Latest (ps)           Mea
 ``sfe_partition`` (P11)  FF      137.1                 205.1                 167.6
 =======================  ======  ====================  ====================  ======================
 
-The fast view of T17 gives a latest insertion of 669.4 ps, which matches an STA session at FF that puts the top's latest register at 700.0 ps with the 5% late derate. The views of T12, T14 and T16 gave 463.1 ps there, at the partitions' clock pins and below the top's own latest registers, from the same script and constraints. The cause inside ``write_timing_model`` was not found, and the read-back checks only that the latest insertion falls from SS to TT to FF, so a chip that balances on the fast view should compare its latest insertion with an STA figure.
+The read-back compares the latest insertion of the slow and fast views with the latest register of each clock in an STA session on the same database, sign-off's parasitics and the views' constraints, without derates, counting a falling-edge register from the falling edge. For T17 and P11 they agree to 0.1 ps at both corners. The fast views of T12, T14 and T16, from the same script and constraints, gave 463.1 ps, which is the arrival at ``partition3``'s clock pin and below the top's own latest registers. The cause inside ``write_timing_model`` was not found, and the read-back now fails such a view.
 
 T17's sign-off, which counts the ``BUFx4_ASAP7_75t_R`` on ``clk``, gives a mean arrival of 938.6 ps at SS and 635.7 ps at FF, a clock skew of 90.7 ps and a port register skew of 46.4 ps at SS.
 

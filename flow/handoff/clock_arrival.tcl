@@ -13,9 +13,33 @@ source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+set means {}
+foreach clock [all_clocks] {
+  dict set means [get_name $clock] [mean_clock_arrival [get_name $clock]]
+}
+
+# latest register, without derates
+# the views hold nominal arcs, so their latest insertion is compared with this figure. A falling-edge
+# register counts from the clock's falling edge, which the waveform gives in seconds.
+
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 set channel [open $::env(HANDOFF_ARRIVAL) w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  puts $channel "$name [mean_clock_arrival $name]"
+  set falling [expr {[lindex [$clock waveform] 1] * 1e12}]
+  set latest ""
+  foreach {edge pins} [list 0.0 [all_registers -rise_clock $name -clock_pins] $falling [all_registers -fall_clock $name -clock_pins]] {
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && ($latest eq "" || $arrival - $edge > $latest)} {
+        set latest [expr {$arrival - $edge}]
+      }
+    }
+  }
+  if {$latest eq ""} {
+    error "clock arrival: no register of $name has an arrival"
+  }
+  puts $channel "$name [dict get $means $name] $latest"
 }
 close $channel

@@ -27,10 +27,11 @@ set lef [replace $lef {SIZE ([0-9.]+) BY} {SIZE 999.0 BY} "SIZE"]
 set lef [replace $lef {\n  PIN tdo\n.*?\n  END tdo\n} "\n" "pin tdo"]
 spill $target/sfe.lef $lef
 
-# slow view with an unmarked clock and an ingress setup past its budget
+# slow view with an unmarked clock, a latest insertion short of sta's and an ingress setup past its budget
 
 set slow [slurp $source/sfe_slow.lib]
 set slow [replace $slow {(pin\("clk"\) \{\n\s+direction : input;\n)\s+clock : true;\n} {\1} "clock attribute on clk"]
+set slow [replace $slow {(pin\("clk"\).*?max_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[^"]+(")} {\1900.0\2} "latest insertion of clk"]
 set slow [replace $slow {(pin\("s_axis_tdata\[0\]"\).*?setup_rising;\s+rise_constraint\(scalar\) \{\s+values\(")[^"]+(")} {\1900.0\2} {setup arc of s_axis_tdata[0]}]
 spill $target/sfe_slow.lib $slow
 

@@ -340,6 +340,33 @@ foreach {clock properties} $clocks {
     "latest insertion [format %.1f $slow] ps at SS, [format %.1f $typical] at TT, [format %.1f $fast] at FF"
 }
 
+# latest insertion against sta
+# the arrival files give the latest register of each clock without derates, from the level's database and
+# sign-off's parasitics. The view may differ by the clock port's slew and by rounding, so 2% or 5 ps is allowed.
+
+proc latest_arrival {corner clock} {
+  foreach line [read_lines $::arrivals/${::level}_$corner.arrival] {
+    if {[lindex $line 0] eq $clock} {
+      if {[llength $line] != 3} {
+        error "$::arrivals/${::level}_$corner.arrival gives no latest arrival of $clock"
+      }
+      return [lindex $line 2]
+    }
+  }
+  error "$::arrivals/${::level}_$corner.arrival gives no arrival of $clock"
+}
+
+foreach {clock properties} $clocks {
+  set port [lindex [dict get $properties ports] 0]
+  foreach corner {slow fast} {
+    set view [clock_tree [dict get $liberty_pins $corner] $port max_clock_tree_path]
+    set latest [latest_arrival $corner $clock]
+    set allowed [expr {max(5.0, 0.02 * $latest)}]
+    check liberty/$corner/latest/$port [expr {abs($view - $latest) <= $allowed}] \
+      "view [format %.1f $view] ps, latest register [format %.1f $latest] ps in STA"
+  }
+}
+
 # port arcs against the budgets
 # the views hold nominal arcs without derates or uncertainty, so each arc must leave the budget and the
 # clock's uncertainty outside, counted from the mean clock arrival at the registers as the constraints count it

@@ -47,7 +47,6 @@ These items are open.
 | Item | Figure | Cause |
 |---|---|---|
 | Hold buffers at the top | 3,319 against 3,162 in T6, not well below it (T17) | the mergers take 2,070 on the partitions' drain outputs and the ingress 1,049, behind a clock tree of about 1 ns at SS. A clock pin nearer the spine's middle was not tried |
-| Fast view of the top | latest insertion 669.4 ps at FF in T17, in line with STA's 700 ps, where the views of T12, T14 and T16 gave 463.1 ps | the cause of the earlier figure inside `write_timing_model` was not found, and the read-back does not compare the latest insertion with STA |
 | Release 1.0 | not made | no clean rebuild of the top from an empty build folder has been run |
 
 Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, the slew buffers of global route and its hold buffers, and both are below the ceilings of the specification's limits. `signoff/pending` is empty, since nothing that sign-off or the project's scripts judge still fails.
