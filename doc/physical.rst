@@ -74,7 +74,7 @@ T5's stock tree spread the top's registers over 829 to 1,213 ps at SS, 384 ps ag
 Hold buffers
 ------------
 
-T17 carries 3,319 hold buffers, against 3,238 in T14, 2,858 in T12, 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``), so the aim of well below T6's count is not met. The mergers take 2,070 of them, on the paths from the partitions' drain outputs, and the four rounds of the closing ECO added 520, most of them there, since the rounds time the partitions' arcs 10% early. The ingress paths take 1,049. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would replace the 417 um of trunk with about 115 um, which at the trunk's 0.72 ps/um is about 220 ps less insertion. This is an estimate, not a run. The ingress paths' need for delay grows with the insertion and would fall by about a fifth, while the merger paths' clock paths share the trunk and would gain little, so the count would fall by a few hundred at most. Within the plan, a faster trunk on wider upper-metal wires would take some of the same 302 ps, and no run has tried it.
+T17 carries 3,319 hold buffers, against 3,238 in T14, 2,858 in T12, 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``), so the aim of well below T6's count is not met. At the clock tree stage the scripted distribution needs 1,586 of them (T9, T11 and T14), against 2,370 for the stock tree of T5, which is a third fewer. The repair after global routing then adds 1,213 up to the final database, against 792 from T5 to T6, and the closing ECO's four rounds add 520, so the routed counts end close together. The mergers take 2,070 of them, on the paths from the partitions' drain outputs, and most of the ECO's 520 went there, since its rounds time the partitions' arcs 10% early. The ingress paths take 1,049. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would replace the 417 um of trunk with about 115 um, which at the trunk's 0.72 ps/um is about 220 ps less insertion. This is an estimate, not a run. The ingress paths' need for delay grows with the insertion and would fall by about a fifth, while the merger paths' clock paths share the trunk and would gain little, so the count would fall by a few hundred at most. Within the plan, a faster trunk on wider upper-metal wires would take some of the same 302 ps, and no run has tried it.
 
 Closing ECO
 -----------
