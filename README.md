@@ -47,7 +47,7 @@ These items are open.
 | Item | Figure | Cause |
 |---|---|---|
 | Hold buffers at the top | 3,319 against 3,162 in T6, not well below it (T17). At the clock tree, 1,586 against the stock tree's 2,370 (T14, T5) | the mergers take 2,070 on the partitions' drain outputs and the ingress 1,049, behind a clock tree of about 1 ns at SS. The plan puts the clock pin on the west edge, 302 ps of trunk from the spine's middle at SS. A pin at the middle would save an estimated 220 ps and a few hundred buffers at most, and a faster trunk within the plan was not tried (`doc/physical.rst`) |
-| Release 1.0 | not made | the release run R1 from a clean clone of `4de57a4` rebuilt the partition (P13), which passes sign-off with the release bars, and had taken the top (T18) through two of its four ECO rounds, equal to T14 and T15 so far |
+| Release 1.0 | not made | the release run R1 from a clean clone of `4de57a4` rebuilt the partition (P13), which passes sign-off with the release bars, and had taken the top (T18) through three of its four ECO rounds, equal to T14, T15 and T16 so far |
 
 Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, the slew buffers of global route and its hold buffers, and both are below the ceilings of the specification's limits. `signoff/pending` is empty, since nothing that sign-off or the project's scripts judge still fails.
 
