@@ -4,7 +4,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 ![The routed top: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T17 (SIGNOFF PASS, 29 checks), after four rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. The hold buffer count has not fallen as planned, and release 1.0 has not been made, since the clean rebuild (release run R1) has passed sign-off at both levels with T17's and P11's figures and the project's own scripts passed on it, but the top's run with the release bars has not yet ended. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
+Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T17 (SIGNOFF PASS, 29 checks), after four rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The hold buffer count has not fallen as planned. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -47,7 +47,6 @@ These items are open.
 | Item | Figure | Cause |
 |---|---|---|
 | Hold buffers at the top | 3,319 against 3,162 in T6, not well below it (T17). At the clock tree, 1,586 against the stock tree's 2,370 (T14, T5) | the mergers take 2,070 on the partitions' drain outputs and the ingress 1,049, behind a clock tree of about 1 ns at SS. The plan puts the clock pin on the west edge, 302 ps of trunk from the spine's middle at SS. A pin at the middle would save an estimated 220 ps and a few hundred buffers at most, and a faster trunk within the plan was not tried (`doc/physical.rst`) |
-| Release 1.0 | not made | the release run R1 from a clean clone of `4de57a4` rebuilt the partition (P13), which passes sign-off with the release bars, and rebuilt the top (T18) through its four ECO rounds, equal to T17, with SIGNOFF PASS and the same 160 figures. The own scripts and the hand-off views passed on it, and the top's run with the release bars had not yet ended |
 
 Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, the slew buffers of global route and its hold buffers, and both are below the ceilings of the specification's limits. `signoff/pending` is empty, since nothing that sign-off or the project's scripts judge still fails.
 
