@@ -97,7 +97,7 @@ Second review
      - The IR check took power from the ring-fill window, when the broadcast bus carries one event in eight cycles and egress is idle, which understated the spine beside the keep-out.
      - serious
      - The combined IR tile map takes each instance's higher activity of the ring-fill and steady-state windows.
-     - ``+test=workload`` windows, both levels' sign-off power and IR on the steady-state window, and ``make ir-map`` on both windows, 1.96% on VDD and 2.32% on VSS against 3% (T17 and P11)
+     - ``+test=workload`` windows, both levels' sign-off power and IR on the steady-state window, and ``make ir-map`` on both windows, 1.96% on VDD and 2.32% on VSS against 3% (T19 and P11, as in T17)
    * - 15
      - With one egress port stalled, counter reads to its consumers could wait in the event queue and use up its credits, stopping all 256 consumers.
      - serious

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The subscription fan-out engine is delivered as one hard macro, ``sfe``, which holds eight placed copies of the hard macro ``sfe_partition`` and the top's own logic in the spine between them. Supply reaches it from bumps over its whole area, and its signal pins are on the west and east ends of the spine. The figures below are those of the top's run T17 and of the partition's ECO database signed off in P11, unless a row names another run.
+The subscription fan-out engine is delivered as one hard macro, ``sfe``, which holds eight placed copies of the hard macro ``sfe_partition`` and the top's own logic in the spine between them. Supply reaches it from bumps over its whole area, and its signal pins are on the west and east ends of the spine. The figures below are those of the top's run T19 and of the partition's ECO database signed off in P11, unless a row names another run.
 
 ========================  ======================================  ====================================
 Property                  ``sfe``                                 ``sfe_partition``
@@ -11,25 +11,25 @@ signal routing            M1 to M7                                M1 to M6
 power                     M8 and M9 mesh, fed on M9 from bumps    M7 straps and pins
 SRAMs                     40 (in the partitions)                  5
 clocks                    ``clk``, ``tck``                        ``clk``
-placed cells              37,618 of its own                       34,341
+placed cells              36,312 of its own                       34,341
 ========================  ======================================  ====================================
 
 Views
 -----
 
-``make handoff`` builds the views from the signed-off databases into ``build/handoff/``, one folder for each level, and then reads each view back. The top's inputs are make variables (``HANDOFF_TOP_RUN`` for the database, DEF, netlist and GDS, ``HANDOFF_TOP_PARASITICS`` for sign-off's parasitics), so the same target serves the final run. By default they are the folder of the top's last ECO round, ``build/sfe/eco/fourth``, and ``build/signoff/sfe/parasitics``. The views below were built for T17 with ``make handoff handoff-check`` on these defaults. ``build/handoff/sources.txt`` lists every input by its SHA-256.
+``make handoff`` builds the views from the signed-off databases into ``build/handoff/``, one folder for each level, and then reads each view back. The top's inputs are make variables (``HANDOFF_TOP_RUN`` for the database, DEF, netlist and GDS, ``HANDOFF_TOP_PARASITICS`` for sign-off's parasitics), so the same target serves the final run. By default they are the folder of the top's last ECO round, ``build/sfe/eco/fifth``, and ``build/signoff/sfe/parasitics``. The views below were built for T19 with ``make handoff handoff-check`` on these defaults. ``build/handoff/sources.txt`` lists every input by its SHA-256.
 
 ======================================  ===========  ==================================================================
 File                                    Size (B)     Source
 ======================================  ===========  ==================================================================
-``sfe/sfe.gds``                         157,683,492  T17's GDS, with the partition's GDS merged in, as sign-off read it
-``sfe/sfe.lef``                         199,545      ``write_abstract_lef -bloat_occupied_layers`` on T17's database
-``sfe/sfe_slow.lib``                    755,859      ``write_timing_model`` at SS, 0.63 V, 100 C
-``sfe/sfe_typical.lib``                 746,859      ``write_timing_model`` at TT, 0.7 V, 25 C
-``sfe/sfe_fast.lib``                    745,632      ``write_timing_model`` at FF, 0.77 V, 0 C
-``sfe/sfe.v``                           5,617,122    T17's netlist, scan stitched, without physical cells
-``sfe/sfe_slow.spef``                   75,891,737   sign-off's extraction of T17, for SS
-``sfe/sfe_fast.spef``                   75,891,737   sign-off's extraction of T17, for FF
+``sfe/sfe.gds``                         156,784,818  T19's GDS, with the partition's GDS merged in, as sign-off read it
+``sfe/sfe.lef``                         199,545      ``write_abstract_lef -bloat_occupied_layers`` on T19's database
+``sfe/sfe_slow.lib``                    755,868      ``write_timing_model`` at SS, 0.63 V, 100 C
+``sfe/sfe_typical.lib``                 746,878      ``write_timing_model`` at TT, 0.7 V, 25 C
+``sfe/sfe_fast.lib``                    745,652      ``write_timing_model`` at FF, 0.77 V, 0 C
+``sfe/sfe.v``                           5,523,474    T19's netlist, scan stitched, without physical cells
+``sfe/sfe_slow.spef``                   74,510,701   sign-off's extraction of T19, for SS
+``sfe/sfe_fast.spef``                   74,510,701   sign-off's extraction of T19, for FF
 ``sfe/sfe_func.sdc``                    4,477        functional mode
 ``sfe/sfe_shift.sdc``                   4,080        scan shift mode
 ``sfe/sfe_bist.sdc``                    3,955        BIST mode
@@ -47,10 +47,10 @@ The partition's views are those that the top's sign-off reads, written from its 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads every view back against its database and constraints, and fails on any mismatch. ``make handoff-check-bad`` shows that it fails on views with a wrong size, a lost pin, an unmarked clock, an arc past its budget, a latest insertion short of STA's, a fast view that is the slow one and the partition's GDS given as the top's. For T17 and P11 every item passed, 63 at the top and 42 at the partition in ``flow/handoff/read_back.tcl``, and 5 and 2 in ``flow/handoff/read_gds.py``.
+``make handoff-check`` reads every view back against its database and constraints, and fails on any mismatch. ``make handoff-check-bad`` shows that it fails on views with a wrong size, a lost pin, an unmarked clock, an arc past its budget, a latest insertion short of STA's, a fast view that is the slow one and the partition's GDS given as the top's. For T19 and P11 every item passed, 63 at the top and 42 at the partition in ``flow/handoff/read_back.tcl``, and 5 and 2 in ``flow/handoff/read_gds.py``.
 
 ================================  ====================================================================  ==============================================================
-Item                              What is compared                                                      T17 and P11
+Item                              What is compared                                                      T19 and P11
 ================================  ====================================================================  ==============================================================
 LEF outline                       SIZE against the database's die                                       834.192 x 264.6 um, 203.688 x 104.76 um, equal
 LEF pins                          pin names and directions against the database's terminals             781 and 295 pins, equal
@@ -71,9 +71,9 @@ The outputs without an arc are ``tuser[7:6]`` of each egress port, which carry t
 Port                        Budget         Left outside at SS (nominal)      Data may change at FF, after
                                                                              the mean arrival
 ==========================  =============  ================================  ==================================
-``s_axis_tdata[107]``       380 ps         596 ps                            137 ps
-``s_axis_tvalid``           380 ps         573 ps                            135 ps
-``s_axis_tready``           380 ps         606 ps                            185 ps
+``s_axis_tdata[107]``       380 ps         677 ps                            102 ps
+``s_axis_tvalid``           380 ps         628 ps                            99 ps
+``s_axis_tready``           380 ps         607 ps                            184 ps
 ``m_axis0_tready``          470 ps         661 ps                            87 ps
 ``m_axis2_tvalid``          470 ps         648 ps                            145 ps
 ``m_axis3_tdata[127]``      470 ps         742 ps                            100 ps
@@ -81,12 +81,12 @@ Port                        Budget         Left outside at SS (nominal)      Dat
 ``drain_data[127]`` (P11)   376 ps         789 ps                            88 ps
 ==========================  =============  ================================  ==================================
 
-Every sampled port leaves 190 ps or more beyond its budget in the nominal views at SS. Sign-off adds the 5% derates on about 900 ps of clock tree on each side and the 28 ps of uncertainty, and T17's sign-off meets setup at every port. The views show what the block presents, and they are no substitute for its sign-off.
+Every sampled port leaves 190 ps or more beyond its budget in the nominal views at SS. Sign-off adds the 5% derates on about 900 ps of clock tree on each side and the 28 ps of uncertainty, and T19's sign-off meets setup at every port. The views show what the block presents, and they are no substitute for its sign-off.
 
 Pins
 ----
 
-All top signal pins lie on the west and east ends of the spine, which spans y = 104.76 to 159.84 um, because top signals cannot cross a partition. Each pin is a 0.2 um stub on M4 or M6. Positions below are T17's, read from its LEF.
+All top signal pins lie on the west and east ends of the spine, which spans y = 104.76 to 159.84 um, because top signals cannot cross a partition. Each pin is a 0.2 um stub on M4 or M6. Positions below are T19's, read from its LEF.
 
 ======================  ===============================================  =====  ======  ==================
 Interface               Ports                                            Pins   Edge    y (um)
@@ -113,24 +113,24 @@ Clocks
 
 ``tck`` runs at 25 MHz and is asynchronous to ``clk``. Every crossing between the two passes through ``sfe_synchronizer``, and none needs balancing.
 
-The insertion delays below are the clock tree paths of the hand-off Liberty views (nominal, rising edge, from the pin with no driving cell), as the read-back of T17 and P11 gave them. The mean arrival is that of the views' constraints, from which the budgets count. The earliest top registers are those near the root. At FF the top's latest is a register of ``egress1``'s output buffer, and the partitions' clock pins lie at 441.4 to 463.1 ps.
+The insertion delays below are the clock tree paths of the hand-off Liberty views (nominal, rising edge, from the pin with no driving cell), as the read-back of T19 and P11 gave them. At the top they count the partitions' registers, each at its clock pin's arrival plus the insertion of the partition's view. The mean arrival is that of the views' constraints, from which the budgets count. The latest registers at the top are inside the partitions, which the closing ECO's fifth round clocks later than the top's own registers.
 
 =======================  ======  ====================  ====================  ======================
 Clock pin                Corner  Earliest (ps)         Latest (ps)           Mean arrival (ps)
 =======================  ======  ====================  ====================  ======================
-``sfe`` ``clk`` (T17)    SS      616.5                 981.6                 928.6
-``sfe`` ``clk`` (T17)    TT      499.8                 784.5                 not measured
-``sfe`` ``clk`` (T17)    FF      429.5                 669.4                 631.2
-``sfe`` ``tck`` (T17)    SS      52.8                  77.9                  57.0
-``sfe`` ``tck`` (T17)    FF      33.9                  45.2                  36.6
+``sfe`` ``clk`` (T19)    SS      859.1                 989.8                 928.7
+``sfe`` ``clk`` (T19)    TT      685.4                 800.1                 not measured
+``sfe`` ``clk`` (T19)    FF      580.6                 688.0                 631.2
+``sfe`` ``tck`` (T19)    SS      52.7                  77.9                  56.9
+``sfe`` ``tck`` (T19)    FF      33.8                  45.3                  36.5
 ``sfe_partition`` (P11)  SS      215.6                 301.0                 260.8
 ``sfe_partition`` (P11)  TT      165.4                 239.4                 not measured
 ``sfe_partition`` (P11)  FF      137.1                 205.1                 167.6
 =======================  ======  ====================  ====================  ======================
 
-The read-back compares the latest insertion of the slow and fast views with the latest register of each clock in an STA session on the same database, sign-off's parasitics and the views' constraints, without derates, counting a falling-edge register from the falling edge. For T17 and P11 they agree to 0.1 ps at both corners. The fast views of T12, T14 and T16, from the same script and constraints, gave 463.1 ps, which is the arrival at ``partition3``'s clock pin and below the top's own latest registers. The cause inside ``write_timing_model`` was not found, and the read-back now fails such a view.
+``write_timing_model`` picks the clock pin whose latency is the earliest or the latest once a partition's own insertion is counted, and then writes that pin's arrival without it. T19's first views therefore gave a latest insertion of 688.8 ps at SS and 482.9 ps at FF, near the arrival at ``partition3``'s clock pin, and an earliest insertion above the latest. The hand-off script now writes the clock tree paths of each clock that reaches a partition again from the same session, without derates, with the partitions' registers included, and leaves ``tck`` as the tool wrote it. The read-back compares the latest insertion of the slow and fast views with the latest register of each clock in an STA session of its own on the same database, sign-off's parasitics and the views' constraints, without derates, counting a falling-edge register from the falling edge and the partitions' registers as above. For T19 and P11 they agree to 0.1 ps at both corners, and the read-back failed T19's first views. The same choice of pin would explain the 463.1 ps that the fast views of T12, T14 and T16 gave, a case that was not run again. T17's views gave 616.5 ps at SS and 429.5 ps at FF for the earliest insertion, below the top's earliest registers, and those figures are superseded.
 
-T17's sign-off, which counts the ``BUFx4_ASAP7_75t_R`` on ``clk``, gives a mean arrival of 938.6 ps at SS and 635.7 ps at FF, a clock skew of 90.7 ps and a port register skew of 46.4 ps at SS.
+T19's sign-off, which counts the ``BUFx4_ASAP7_75t_R`` on ``clk``, gives a mean arrival of 938.6 ps at SS and 635.8 ps at FF, a clock skew of 88.6 ps and a port register skew of 47.05 ps at SS against its limit of 47.06 ps.
 
 Reset sequence
 --------------
@@ -175,16 +175,16 @@ The block's drop counts from the bumps, so a chip-level drop above them comes on
 Share                                              Limit      At 0.7 V  Measured                                          Run
 =================================================  =========  ========  ================================================  =============
 partition, from its M7 pins                        0.6%       4.2 mV    0.46% (3.20 mV) on ``VDD``, 0.42% on ``VSS``        P11
-top, from the bumps to the partition pins          1.8%       12.6 mV   1.28% (8.98 mV) on ``VDD``, 1.43% on ``VSS``        T17
-both levels, at 1.25 times power-virus power       3.0%       21.0 mV   1.96% on ``VDD``, 2.32% on ``VSS``                T17 and P11
+top, from the bumps to the partition pins          1.8%       12.6 mV   1.28% (8.98 mV) on ``VDD``, 1.43% on ``VSS``        T19
+both levels, at 1.25 times power-virus power       3.0%       21.0 mV   1.96% on ``VDD``, 2.32% on ``VSS``                T19 and P11
 =================================================  =========  ========  ================================================  =============
 
-The combined figure is the project's IR tile map (``make ir-map``), which adds both levels' drops per 20 um tile and takes each instance at its higher drop of the ring-fill and steady-state windows. The block draws 356.5 mW on the power virus in the steady-state window (T17), with each partition at 40.65 mW (P11).
+The combined figure is the project's IR tile map (``make ir-map``), which adds both levels' drops per 20 um tile and takes each instance at its higher drop of the ring-fill and steady-state windows. The block draws 356.3 mW on the power virus in the steady-state window (T19), with each partition at 40.65 mW (P11).
 
 Keep-out
 ~~~~~~~~
 
-The thermal monitor's 35 x 35 um keep-out lies in the spine from (260.564, 114.8) to (295.564, 149.8) um in the block's frame, centred a third of the way from the west edge (T17). The block places no cells there and no routing or power on M1 to M7, and has no bump pad within 25 um of it. The spine surrounds the keep-out, so the monitor's own wiring can reach it only on M8 or M9, through the gaps in the block's power mesh.
+The thermal monitor's 35 x 35 um keep-out lies in the spine from (260.564, 114.8) to (295.564, 149.8) um in the block's frame, centred a third of the way from the west edge (T19). The block places no cells there and no routing or power on M1 to M7, and has no bump pad within 25 um of it. The spine surrounds the keep-out, so the monitor's own wiring can reach it only on M8 or M9, through the gaps in the block's power mesh.
 
 Scan
 ----
@@ -199,7 +199,7 @@ Chains                                  Flip-flops    Inverts    ``scan_in`` and
 ``7 + 4p``, partition p                 1,679         yes        ``[7 + 4p]``
 ======================================  ============  =========  ==============================
 
-A chain can invert between stages, because the kit's scan flip-flop has only an inverted output, and an inverting chain delivers the complement of what was shifted in. The lengths and inversions are those of the scan flush on T17's and P11's netlists (``make scan-flush``). The longest chain shifts in 2,596 cycles, 26 us at 100 MHz.
+A chain can invert between stages, because the kit's scan flip-flop has only an inverted output, and an inverting chain delivers the complement of what was shifted in. The lengths and inversions are those of the scan flush on T19's and P11's netlists (``make scan-flush``). The longest chain shifts in 2,596 cycles, 26 us at 100 MHz.
 
 Test access port
 ----------------
@@ -233,7 +233,7 @@ Ports                                         Modes    Outside, max             
 ``trst_n``                                    all      asserts within 10 ns            released while ``tms`` is high
 ============================================  =======  ==============================  ================================
 
-T17's sign-off meets setup with +20.6 ps at SS and hold with +0.3 ps at FF. Flat timing of T17 with P11's netlists passes in every mode, with +10.2 ps of setup at SS and +0.3 ps of hold at FF.
+T19's sign-off meets setup with +21.4 ps at SS and hold with +2.2 ps at FF. Flat timing of T19 with P11's netlists passes in every mode, with +10.2 ps of setup at SS and +2.2 ps of hold at FF.
 
 Estimates
 ---------
@@ -271,9 +271,9 @@ Results for integration
 =============================================  ==============================================================  ==========================
 Figure                                         Value                                                           Run
 =============================================  ==============================================================  ==========================
-block power on the power virus                 356.5 mW, of which 40.65 mW in each partition                   T17, P11
-worst IR drop per 20 um tile, both levels      1.96% on ``VDD`` and 2.32% on ``VSS`` at 1.25 times the power    ``make ir-map``, T17 and P11
-worst setup slack, every mode                  top +20.6 ps at SS, partition +10.2 ps                          T17, P11
-worst hold slack, every mode                   top +0.3 ps at FF, partition +4.8 ps                            T17, P11
+block power on the power virus                 356.3 mW, of which 40.65 mW in each partition                   T19, P11
+worst IR drop per 20 um tile, both levels      1.96% on ``VDD`` and 2.32% on ``VSS`` at 1.25 times the power    ``make ir-map``, T19 and P11
+worst setup slack, every mode                  top +21.4 ps at SS, partition +10.2 ps                          T19, P11
+worst hold slack, every mode                   top +2.2 ps at FF, partition +4.8 ps                            T19, P11
 egress copies per cycle                        4.00                                                            ``+test=workload``
 =============================================  ==============================================================  ==========================

@@ -52,38 +52,44 @@ Each tap drives its clock gates directly and its ungated registers through a buf
 
 After the tree, ``flow/sfe/clock.tcl`` trims the groups and the two branches. It delays each group by one buffer at a time at its root until its mean arrival lies within 10 ps of the 90th percentile of the groups' means. It then lengthens the delay chain of the earlier branch until the partitions' registers, at the insertion delay that the partition's slow view gives (300 ps), lie within 12 ps of the top's registers.
 
+The fifth round of the closing ECO then puts two ``BUFx12f_ASAP7_75t_L`` after the first buffer of the partition branch's delay chain, where both nets are short. This moves every partition's clock pin 33 ps later at SS and 20 ps later at FF, because the merger paths from the partitions' drain outputs needed hold buffers while the bus paths into the partitions kept over 30 ps of hold slack (see *Hold buffers*).
+
 The tree step estimates clock wires on M5 and placed the top's registers at 947 to 983 ps at SS.
 
-The table below was measured on T17 after the last round of its closing ECO, one session a corner, with the script of ``make top-clock-figures`` on the ECO's database and its own extraction, in which the nets of the scripted distribution are renamed apart from their buffers and keep their parasitics. The partitions' registers are placed at their clock pin's arrival plus the insertion delay of the partition's view at that corner.
+The table below was measured on T19 after the fifth round of its closing ECO, one session a corner, with the script of ``make top-clock-figures`` on the ECO's database and its own extraction, in which the nets of the scripted distribution are renamed apart from their buffers and keep their parasitics. The partitions' registers are placed at their clock pin's arrival plus the insertion delay of the partition's view at that corner.
 
 ================================  ========================  ========================
-Figure, T17 after its ECO         SS                        FF
+Figure, T19 after its ECO         SS                        FF
 ================================  ========================  ========================
-top registers, min to max         938.4 to 1,042.0 ps       635.7 to 708.0 ps
-top registers, median             1,014.9 ps                684.6 ps
-spread                            103.6 ps                  72.3 ps
-partition clock pins              675.1 to 700.5 ps         468.7 to 491.4 ps
+top registers, min to max         938.5 to 1,039.8 ps       635.1 to 705.2 ps
+top registers, median             1,015.0 ps                684.6 ps
+spread                            101.3 ps                  70.1 ps
+partition clock pins              708.1 to 733.5 ps         488.5 to 511.2 ps
 partition view insertion          301.0 ps                  205.1 ps
-partition registers               976.2 to 1,001.6 ps       673.8 to 696.5 ps
+partition registers               1,009.1 to 1,034.5 ps     693.6 to 716.3 ps
 ================================  ========================  ========================
 
-At SS the partitions' registers lie 13 to 39 ps before the median of the top's registers, and at FF between 11 ps before and 12 ps after it. T9's figures, read on a SPEF that had lost the clock nets' parasitics, gave 615.7 to 706.0 ps at SS and are superseded. Sign-off of T17 passes the port register skew and the clock slew limits. The fourth round's route moved the latest registers 2.4 ps at SS and 2.9 ps at FF from T14's figures.
+At SS the partitions' registers lie between 6 ps before and 20 ps after the median of the top's registers, and at FF between 9 and 32 ps after it. Before the fifth round (T17) they lay 13 to 39 ps before the median at SS and between 11 ps before and 12 ps after it at FF, with the top's registers within 3 ps of the figures above. T9's figures, read on a SPEF that had lost the clock nets' parasitics, gave 615.7 to 706.0 ps at SS and are superseded.
 
-T5's stock tree spread the top's registers over 829 to 1,213 ps at SS, 384 ps against T17's 103.6 ps, and failed the port register skew and clock slew limits.
+T5's stock tree spread the top's registers over 829 to 1,213 ps at SS, 384 ps against T19's 101.3 ps, and failed the port register skew and clock slew limits.
 
 Hold buffers
 ------------
 
-T17 carries 3,319 hold buffers, against 3,238 in T14, 2,858 in T12, 2,962 in T9 and 3,162 in T6 (``make cell-breakdown``), so the aim of well below T6's count is not met. At the clock tree stage the scripted distribution needs 1,586 of them (T9, T11 and T14), against 2,370 for the stock tree of T5, which is a third fewer. The repair after global routing then adds 1,213 up to the final database, against 792 from T5 to T6, and the closing ECO's four rounds add 520, so the routed counts end close together. The mergers take 2,070 of them, on the paths from the partitions' drain outputs, and most of the ECO's 520 went there, since its rounds time the partitions' arcs 10% early. The ingress paths take 1,049. Their input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would replace the 417 um of trunk with about 115 um, which at the trunk's 0.72 ps/um is about 220 ps less insertion. This is an estimate, not a run. The ingress paths' need for delay grows with the insertion and would fall by about a fifth, while the merger paths' clock paths share the trunk and would gain little, so the count would fall by a few hundred at most. Within the plan, a faster trunk on wider upper-metal wires would take some of the same 302 ps, and no run has tried it.
+T19 carries 2,011 hold buffers, against 3,162 in T6 (``make cell-breakdown``), which is 36% fewer. At the clock tree stage the scripted distribution needs 1,586 of them (T9, T11 and T14), against 2,370 for the stock tree of T5. The repair after global routing then adds 1,213 up to the final database and the first four rounds of the closing ECO add 520, so that T17 carried 3,319, more than T6. The fifth round removes 1,318 of them and adds 10.
+
+Most of the surplus was at the mergers, on the paths from the partitions' drain outputs. On T17 at FF, the path from partition7's ``drain_data[59]`` into ``merger3`` launched from a partition clock pin at 419.7 ps and captured at 693.8 ps, both with the derates, and only 28.5 ps of that came back as common clock path, since the partition branch leaves the register branch at the spine's middle. Its two hold buffers left it 19.9 ps of slack. The bus paths the other way, from the bus stages into the partitions, kept 43.4 ps of hold slack on the partition's fast view and 33.2 ps in flat timing at FF, because the partition holds its own hold buffers behind those inputs, and the drain paths kept over 200 ps of setup slack at SS. The fifth round therefore clocks the partitions later, by two buffers on the partition branch, and then tries each hold buffer in the order of its slack. A trial moves the buffer's loads to its input net, and the buffer goes where every load keeps 8 ps of hold slack at both corners, with the partitions' arcs timed 10% early as in every round. The margin of 8 ps leaves room for the route's new wires and the estimate on the changed nets. Trials at zero, two and three buffers of delay on T17's database removed 521, 1,318 and 1,647 buffers. Three buffers would have moved the partitions' clock about 30 ps at FF, which by estimate leaves the bus paths about 3 ps of hold slack in flat timing, so the round uses two.
+
+Of T19's hold buffers, 1,127 are at the mergers, against 2,070 in T17, and 690 at the ingress registers, against 1,049. The ingress paths' input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would save about 220 ps of insertion, which is an estimate and not a run. The clock tree step balances the partitions within 12 ps of the top's registers, so the same offset there, in place of the fifth round, would spare global routing's repair most of these buffers in a rebuild from RTL. That rebuild has not been run.
 
 Closing ECO
 -----------
 
-The top closes timing on its routed database in four rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/sfe/eco_route.tcl``). The first round extracts the final database of the flow, and each later round starts from the routed database and the extraction of the round before.
+The top closes timing on its routed database in five rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/sfe/eco_route.tcl``). The first round extracts the final database of the flow, and each later round starts from the routed database and the extraction of the round before.
 
 A round times the layout against the partition views that sign-off reads. It repairs slew and capacitance with 10% margin, setup with 8 ps and hold with 3 ps, legalizes only the new and resized cells, and routes again the nets that they touch. The partitions' arcs are timed 10% early in place of the constraints' 5%, because the partition's fast view reaches a drain output about 8 ps later than the flat netlist does (record T15).
 
-One round did not suffice. Its repair cannot extract a net that it changes and times it on the tool's estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby, so a path can come out faster than the repair assumed. After the first round the path from partition7's ``drain_data[59]`` into ``merger3`` had lost 15 ps, and after the second a rewired partition output left flat timing 0.3 ps short. Each round finds fewer endpoints under the margin. After the third, flat timing still missed hold by 0.1 ps at FF on partition7's ``drain_data[122]``, a path that the third round's repair counted as mended after it had timed the net on a wire load estimate (record T16). The fourth round therefore buffers its hold endpoints from a fresh timing of the extraction before any other repair touches a net, and flat timing then passes (T17).
+One round did not suffice. Its repair cannot extract a net that it changes and times it on the tool's estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby, so a path can come out faster than the repair assumed. After the first round the path from partition7's ``drain_data[59]`` into ``merger3`` had lost 15 ps, and after the second a rewired partition output left flat timing 0.3 ps short. Each round finds fewer endpoints under the margin. After the third, flat timing still missed hold by 0.1 ps at FF on partition7's ``drain_data[122]``, a path that the third round's repair counted as mended after it had timed the net on a wire load estimate (record T16). The fourth round therefore buffers its hold endpoints from a fresh timing of the extraction before any other repair touches a net, and flat timing then passes (T17). The fifth round does the same after it has moved the partitions' clock and removed the hold buffers that the merger and ingress paths no longer need (T19).
 
 ======  ================================  ======================  ===========================================
 Round   Hold endpoints under 3 ps, worst  Cells added or resized  Detailed route
@@ -92,6 +98,7 @@ first   607, -17.1 ps                     457                     3,460 to 0 vio
 second  103, -11.1 ps                     59                      985 to 0 violations, 51 min
 third   17, -6.7 ps                       7                       326 to 0 violations, 53 min
 fourth  18, -6.5 ps                       19                      277 to 0 violations, 44 min
+fifth   10, +0.3 ps                       12, and 1,318 removed   5,181 to 0 violations, 44 min
 ======  ================================  ======================  ===========================================
 
-The figures are those of T14, T15, T16 and T17. A round's incremental global route leaves congestion to the detailed router, since the ECO's few nets can cross gcells that the routed wires already fill past the global router's reduced capacity. The third round stopped there once before this was allowed.
+The figures are those of T14, T15, T16, T17 and T19. The fifth round moves the partitions' clock and removes hold buffers before it buffers its endpoints (see *Hold buffers*), so its endpoints are counted after the removal. Its route rewires 1,089 nets, nearly all of them the input nets of the removed buffers, in one session. A round's incremental global route leaves congestion to the detailed router, since the ECO's few nets can cross gcells that the routed wires already fill past the global router's reduced capacity. The third round stopped there once before this was allowed.

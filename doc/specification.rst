@@ -169,46 +169,46 @@ port buffers           ``input`` and ``output`` buffers at the ports, and the pa
 tie cells              tie cells, one for each constant load after ``repair_tie_fanout``
 =====================  ==========================================================================================================
 
-The partition figures below are from the database signed off in P11 and the top's from the database of T17 after the four rounds of its closing ECO, which sign-off passed. The synthesized columns are the netlists that those databases were built from.
+The partition figures below are from the database signed off in P11 and the top's from the database of T19 after the five rounds of its closing ECO, which sign-off passed. The synthesized columns are the netlists that those databases were built from.
 
 =====================  ====================  ==============  ================  =======
-Class                  Partition, synthesis  Partition, P11  Top, synthesis    Top, T17
+Class                  Partition, synthesis  Partition, P11  Top, synthesis    Top, T19
 =====================  ====================  ==============  ================  =======
 logic                  18,937                17,101          13,815            12,424
 scan flip-flops        0                     6,713           0                 10,384
 other registers        6,713                 0               10,465            81
 clock gates            86                    86              73                73
-clock buffers          0                     955             0                 2,140
+clock buffers          0                     955             0                 2,142
 clock dummy loads      0                     339             0                 807
-hold buffers           0                     7,617           0                 3,319
+hold buffers           0                     7,617           0                 2,011
 repair buffers         0                     1,244           0                 7,627
 port buffers           0                     286             0                 709
 tie cells              1                     0               2                 54
-placed cells           25,737                34,341          24,355            37,618
+placed cells           25,737                34,341          24,355            36,312
 planned                22,000                22,000          16,000            16,000
-difference             +3,737                +12,341         +8,355            +21,618
+difference             +3,737                +12,341         +8,355            +20,312
 taps and row end caps  0                     2,632           0                 3,770
-fill and decap         0                     49,679          0                 137,182
+fill and decap         0                     49,679          0                 137,241
 =====================  ====================  ==============  ================  =======
 
 The partition is 12,341 cells over its plan. Its registers came close to the planned 6,500, at 6,713. Its logic did not. Synthesis gave 18,937 combinational cells and 86 clock gates against about 11,000 in the plan, and the floorplan step's buffer removal brought them to 17,187, which is 6,187 over. Most of it is in the ring engine (replication, crossbar, ring pointers, drop counters, drain and output queue), which came to 17,533 generic cells in the trial synthesis of P1 against 11,000 cells planned for those units. The flow added 10,441 cells against the 4,500 planned, which is 5,941 over. Hold buffers are most of them. The clock tree brought 6,943 of them (P3), global routing 386 more (P4) and the ECO 288 (P8). The clock tree's 1,294 cells, 1,244 repair buffers and 286 port buffers make up the rest.
 
-The top is 21,618 cells over its plan. Synthesis alone gave 24,355 cells, of which 10,465 are registers. They are the egress pipelines and output buffers (4,661), the mergers (4,396), the bus stages (643), the ingress (597) and the TAP, bus issue and reset (168), each buffer as deep as its loop. The flow removed 1,391 logic cells that synthesis wrote, most of them buffers, and added 14,654. Repair buffers are the largest share at 7,627, from slew, capacitance and wire length repair along the 834 um spine, 2,828 of them at global routing, where the repair keeps 30% of the slew limit free, and 16 in the closing ECO's first round. The clock tree takes 2,947 cells, 807 of them dummy loads, and there are 3,319 hold buffers (1,586 with the clock tree, 1,213 more up to the final database and 520 in the four rounds of the closing ECO). Of the 709 port buffers, most drive the four 139-bit egress ports, and the 54 tie cells are one for each constant load.
+The top is 20,312 cells over its plan. Synthesis alone gave 24,355 cells, of which 10,465 are registers. They are the egress pipelines and output buffers (4,661), the mergers (4,396), the bus stages (643), the ingress (597) and the TAP, bus issue and reset (168), each buffer as deep as its loop. The flow removed 1,391 logic cells that synthesis wrote, most of them buffers, and added 13,348. Repair buffers are the largest share at 7,627, from slew, capacitance and wire length repair along the 834 um spine, 2,828 of them at global routing, where the repair keeps 30% of the slew limit free, and 16 in the closing ECO's first round. The clock tree takes 2,949 cells, 807 of them dummy loads, and there are 2,011 hold buffers. The clock tree brought 1,586, the steps up to the final database 1,213 more, and the first four rounds of the closing ECO 520. The fifth round moved the partitions' clock later, removed 1,318 and added 10. Of the 709 port buffers, most drive the four 139-bit egress ports, and the 54 tie cells are one for each constant load.
 
 ``make cell-breakdown`` also traces each hold buffer forward through logic and further hold buffers to the inputs that it feeds.
 
 =====================  ==============  =======
-Hold buffers feeding   Partition, P11  Top, T17
+Hold buffers feeding   Partition, P11  Top, T19
 =====================  ==============  =======
-scan inputs alone      3,705           117
+scan inputs alone      3,705           113
 SRAM inputs alone      2,056           0
-data inputs alone      1,293           3,197
-a partition input      0               4
-several kinds          563             1
+data inputs alone      1,293           1,895
+a partition input      0               3
+several kinds          563             0
 not traced             0               0
 =====================  ==============  =======
 
-In the partition, 3,705 hold buffers feed scan inputs alone. A shift path runs from one flip-flop's output straight to its neighbour's scan input with no logic on it, so the clock skew between the two, the 8 ps hold uncertainty and the derates all fall on the wire. Another 2,056 feed SRAM inputs, which the BIST mux alone cannot hold for the SRAM's 50 ps hold time. By unit, 675 end at the port registers in the partition's top module, mostly at the data inputs of the 128 bits of ``bus_data_q``, whose budgets count from the mean clock arrival. At the top, hold buffers end mostly at the mergers (2,070), which take the partitions' drain outputs, and at the ingress registers (1,049), which take the ingress ports. The closing ECO times the partitions' arcs 10% early to cover the gap between their fast view and the flat netlist, which adds buffers at the mergers, and the ingress input delays count from the mean arrival, with derates on both clock paths and no common part between them. The egress (149) and the bus stages (36) take most of the rest (T17).
+In the partition, 3,705 hold buffers feed scan inputs alone. A shift path runs from one flip-flop's output straight to its neighbour's scan input with no logic on it, so the clock skew between the two, the 8 ps hold uncertainty and the derates all fall on the wire. Another 2,056 feed SRAM inputs, which the BIST mux alone cannot hold for the SRAM's 50 ps hold time. By unit, 675 end at the port registers in the partition's top module, mostly at the data inputs of the 128 bits of ``bus_data_q``, whose budgets count from the mean clock arrival. At the top, hold buffers end mostly at the mergers (1,127), which take the partitions' drain outputs, and at the ingress registers (690), which take the ingress ports. The closing ECO times the partitions' arcs 10% early to cover the gap between their fast view and the flat netlist, which adds buffers at the mergers, and the ingress input delays count from the mean arrival, with derates on both clock paths and no common part between them. The egress (159) and the bus stages (25) take most of the rest (T19). Before the fifth round, the mergers had 2,070 and the ingress 1,049 (T17).
 
 Throughput and latency
 ----------------------
@@ -333,7 +333,7 @@ The SRAM figures come from the kit's typical-only abstract view, and the margins
 
 Every partition port is registered inside the partition, and the top drives and receives it from registers in the spine. Each side of a partition port is therefore one register and a wire. The outside share is 40%, as at the adjacent ingress, which leaves the partition room for port registers placed some way from their pins.
 
-The two resets assert asynchronously and are timed only by a bound on their assertion, since neither release needs a removal check. The ``run`` bit and the BIST status word cross between ``clk`` and ``tck`` through synchronizers, and each crossing wire is bounded to one ``clk`` period, so that a value settles before the next edge samples it. ``test_mode`` and ``scan_en`` are held by case analysis in all modes and are not timed as data. Each partition's ``clk`` pin is balanced at the top against the top's registers, using the insertion delay of the partition's timing view.
+The two resets assert asynchronously and are timed only by a bound on their assertion, since neither release needs a removal check. The ``run`` bit and the BIST status word cross between ``clk`` and ``tck`` through synchronizers, and each crossing wire is bounded to one ``clk`` period, so that a value settles before the next edge samples it. ``test_mode`` and ``scan_en`` are held by case analysis in all modes and are not timed as data. Each partition's ``clk`` pin is balanced at the top against the top's registers, using the insertion delay of the partition's timing view, and the fifth round of the top's closing ECO then clocks the partitions two buffers later, since the bus paths into them have hold slack to spare and the drain paths out of them need it.
 
 Test
 ----

@@ -1,5 +1,5 @@
 # the top's signed-off run: its database, DEF, netlist and GDS where the run kept it, and sign-off's parasitics
-HANDOFF_TOP_RUN ?= $(TOP_ECO_FOURTH)
+HANDOFF_TOP_RUN ?= $(TOP_ECO_FIFTH)
 HANDOFF_TOP_DATABASE ?= $(HANDOFF_TOP_RUN)/8_names.odb
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_RUN)/8_names.def
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RUN)/8_names.v
@@ -98,7 +98,7 @@ $(HANDOFF_WORK)/view.sdc: constraints/sfe_func.sdc
 
 # one session a corner, because with several corners loaded every view gets the slow clock-to-output
 $(HANDOFF_TOP)/sfe_%.lib: $(HANDOFF_TOP_DATABASE) $(HANDOFF_WORK)/view.sdc flow/handoff/timing_model.tcl \
-		$(HANDOFF_PARTITION_VIEWS)/sfe_partition_%.lib
+		flow/handoff/insertion.tcl $(HANDOFF_PARTITION_VIEWS)/sfe_partition_%.lib
 	mkdir -p $(dir $@)
 	$(HANDOFF_ORFS) run CORNERS=$(handoff_flow_corner_$*) RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_model.tcl \
 		RUN_LOG_NAME_STEM=timing_model_$* HANDOFF_DATABASE=$(abspath $(HANDOFF_TOP_DATABASE)) \
@@ -119,14 +119,16 @@ $(HANDOFF_PARTITION)/sfe_partition%: $(HANDOFF_PARTITION_VIEWS)/sfe_partition%
 # read-back
 # each level's mean clock arrival, from which its port budgets count, in the views' own constraints
 
-$(HANDOFF_WORK)/sfe_%.arrival: $(HANDOFF_TOP_DATABASE) $(HANDOFF_WORK)/view.sdc flow/handoff/clock_arrival.tcl
+$(HANDOFF_WORK)/sfe_%.arrival: $(HANDOFF_TOP_DATABASE) $(HANDOFF_WORK)/view.sdc flow/handoff/clock_arrival.tcl \
+		flow/handoff/insertion.tcl $(HANDOFF_PARTITION_VIEWS)/sfe_partition_%.lib
 	$(HANDOFF_ORFS) run CORNERS=$(handoff_flow_corner_$*) RUN_SCRIPT=$(CURDIR)/flow/handoff/clock_arrival.tcl \
 		RUN_LOG_NAME_STEM=clock_arrival_$* HANDOFF_DATABASE=$(abspath $(HANDOFF_TOP_DATABASE)) \
 		HANDOFF_SPEF=$(abspath $(HANDOFF_TOP_PARASITICS))/$(handoff_parasitics_$*).spef \
 		HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/view.sdc) HANDOFF_ARRIVAL=$(abspath $@)
 	test -s $@
 
-$(HANDOFF_WORK)/sfe_partition_%.arrival: $(HANDOFF_PARTITION_DATABASE) constraints/sfe_partition_func.sdc flow/handoff/clock_arrival.tcl
+$(HANDOFF_WORK)/sfe_partition_%.arrival: $(HANDOFF_PARTITION_DATABASE) constraints/sfe_partition_func.sdc flow/handoff/clock_arrival.tcl \
+		flow/handoff/insertion.tcl
 	$(HANDOFF_PARTITION_ORFS) run CORNERS=$(handoff_flow_corner_$*) RUN_SCRIPT=$(CURDIR)/flow/handoff/clock_arrival.tcl \
 		RUN_LOG_NAME_STEM=clock_arrival_$* HANDOFF_DATABASE=$(abspath $(HANDOFF_PARTITION_DATABASE)) \
 		HANDOFF_SPEF=$(abspath $(HANDOFF_PARTITION_SPEF)) \

@@ -20,7 +20,9 @@ foreach clock [all_clocks] {
 
 # latest register, without derates
 # the views hold nominal arcs, so their latest insertion is compared with this figure. A falling-edge
-# register counts from the clock's falling edge, which the waveform gives in seconds.
+# register counts from the clock's falling edge, which the waveform gives in seconds, and a partition's
+# registers from its clock pin and the insertion of its view.
+source [file join [file dirname [info script]] insertion.tcl]
 
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
@@ -29,13 +31,17 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set falling [expr {[lindex [$clock waveform] 1] * 1e12}]
   set latest ""
-  foreach {edge pins} [list 0.0 [all_registers -rise_clock $name -clock_pins] $falling [all_registers -fall_clock $name -clock_pins]] {
+  foreach {edge pins} [list 0.0 [register_clock_pins $name rise] $falling [register_clock_pins $name fall]] {
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival ne "" && ($latest eq "" || $arrival - $edge > $latest)} {
         set latest [expr {$arrival - $edge}]
       }
     }
+  }
+  set blocks [block_register_arrivals $name]
+  if {[llength $blocks] && ($latest eq "" || [lindex $blocks 1] > $latest)} {
+    set latest [lindex $blocks 1]
   }
   if {$latest eq ""} {
     error "clock arrival: no register of $name has an arrival"

@@ -83,6 +83,95 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered by [$buffer getName]"
 }
 
+# partition clock delay
+# The merger paths from the partitions' drain outputs carry most of the top's hold buffers, while the bus paths
+# into the partitions keep over 30 ps of hold slack in flat timing at FF. Buffers after the first buffer of the
+# partition branch's delay chain move every partition's clock later, where both nets are short.
+if {[info exists ::env(ECO_PARTITION_CLOCK_DELAY)]} {
+  set skew_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set chain [$block findInst clock_partition_delay_1]
+  if {$chain eq "NULL"} {
+    error "eco: no clock_partition_delay_1 in the database"
+  }
+  lassign [$chain getLocation] x y
+  set net [[$chain findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$net getITerms] [$chain findITerm Y]]
+  for {set index 1} {$index <= $::env(ECO_PARTITION_CLOCK_DELAY)} {incr index} {
+    set inst [odb::dbInst_create $block $skew_master clock_partition_skew_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set skew_net [odb::dbNet_create $block clock_partition_skew_$index]
+    $skew_net setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $skew_net
+    set net $skew_net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco: partition clock delayed by $::env(ECO_PARTITION_CLOCK_DELAY) buffers"
+}
+
+# surplus hold buffers
+# A hold buffer goes when every pin that it drives keeps the recovery slack without it, at both corners. The
+# trial moves its loads to its input net, and moves them back where a pin falls short, which leaves the wires
+# of both nets as routed. Where it goes, its input net drives those pins, so the route below rewires it.
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc remove_hold_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+  if {[llength [$output getBTerms]] || ![llength $loads]} {
+    return ""
+  }
+  move_loads $loads $input
+  foreach iterm $loads {
+    set slack [get_property [sta::find_pin [$iterm getName]] slack_min]
+    if {[string is double -strict $slack] && $slack < $::env(ECO_HOLD_RECOVERY)} {
+      move_loads $loads $output
+      return ""
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+set recovered {}
+if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(hold\d+|eco_hold_\d+)$} [$inst getName]]} {
+      lappend candidates [list [$inst getName] [get_property [sta::find_pin [$inst getName]/Y] slack_min]]
+    }
+  }
+  set tried 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    if {[get_property [sta::find_pin $name/Y] slack_min] < $::env(ECO_HOLD_RECOVERY)} {
+      continue
+    }
+    incr tried
+    set net [remove_hold_buffer [$block findInst $name]]
+    if {$net ne ""} {
+      lappend recovered $net
+    }
+  }
+  puts "eco: [llength $recovered] of [llength $candidates] hold buffers removed, [expr {$tried - [llength $recovered]}] kept after a trial"
+
+  # after some thousand edits the incremental worst slack kept a setup path of -1242 ps that a full search
+  # did not find, so the design is timed again from scratch
+  sta::delays_invalid
+  report_eco_timing recovered
+}
+
 # a buffer at each hold endpoint under the margin, in up to three passes
 set count 0
 proc buffer_hold_endpoints {} {
@@ -159,6 +248,12 @@ check_placement -verbose
 
 # reroute the touched nets
 set touched {}
+foreach name [lsort -unique $recovered] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched $net
+  }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

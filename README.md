@@ -4,34 +4,34 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 ![The routed top: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T17 (SIGNOFF PASS, 29 checks), after four rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The hold buffer count has not fallen as planned. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
+Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. T19 has not yet been rebuilt from a clean clone. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 29 checks | P11, P12, T17 |
-| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition +10.2 ps; top +20.6 ps | P11, T17 |
-| Hold at FF, 8 ps uncertainty | met in every mode | partition +4.8 ps; top +0.3 ps | P11, T17 |
-| Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold +16.5 ps at SS and +0.3 ps at FF, met | `make flat-timing`, T17 and P11 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 29 checks | P11, P12, T19 |
+| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition +10.2 ps; top +21.4 ps | P11, T19 |
+| Hold at FF, 8 ps uncertainty | met in every mode | partition +4.8 ps; top +2.2 ps | P11, T19 |
+| Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold +16.5 ps at SS and +2.2 ps at FF, met | `make flat-timing`, T19 and P11 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
 | Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P11 |
-| Top channels | at most 12 um | 6.48 um, 31 floorplan checks pass | T17, `make top-check` |
-| SLVT share | at most 35% per level | partition 6.7%, top 2.2% | `make slvt`, P11, T17 |
+| Top channels | at most 12 um | 6.48 um, 31 floorplan checks pass | T19, placed in T14, `make top-check` |
+| SLVT share | at most 35% per level | partition 6.7%, top 2.2% | `make slvt`, P11, T19 |
 | Static IR drop inside a partition | 0.6% at power-virus power | 0.46% (3.20 mV) on VDD and 0.42% on VSS, steady window | P11 |
-| Static IR drop of the top alone | its 1.8% share | 1.28% on VDD and 1.43% on VSS | T17 |
-| Combined IR drop | 3% at 1.25 times power-virus power | 1.96% on VDD and 2.32% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T17 and P11 |
-| Power on the power virus, steady window | within the limits | partition 40.65 mW, top 356.5 mW | P11, T17 |
+| Static IR drop of the top alone | its 1.8% share | 1.28% on VDD and 1.43% on VSS | T19 |
+| Combined IR drop | 3% at 1.25 times power-virus power | 1.96% on VDD and 2.32% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T19 and P11 |
+| Power on the power virus, steady window | within the limits | partition 40.65 mW, top 356.3 mW | P11, T19 |
 | SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW in the ring fill | P9 |
-| Egress throughput | 4 copies per cycle | 4.00 | P11, T17, `+test=workload` |
+| Egress throughput | 4 copies per cycle | 4.00 | P11, T19, `+test=workload` |
 | Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | P11, `+test=throughput` |
 | Port to first bank write | at most 7 cycles | 7, measured in every bench run at both levels | P11, `first_write_cycles` |
 | Pick-and-clear loop | one cycle | 1, measured in every bench run at both levels | P11, `pick_loop_cycles` |
-| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists and in all 18 gate-level runs of the routed top | P11, T17 (gatesim) |
-| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P11 and T17 | `make scan-flush` |
+| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists and in all 18 gate-level runs of the routed top | P11, T19 (gatesim) |
+| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P11 and T19 | `make scan-flush` |
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P11, `make cell-breakdown` |
-| Top size | about 16,000 cells of its own | 24,355 after synthesis, 37,618 routed, 3,319 of them hold buffers | T17, `make cell-breakdown` |
-| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T17 |
+| Top size | about 16,000 cells of its own | 24,355 after synthesis, 36,312 routed, 2,011 of them hold buffers | T19, `make cell-breakdown` |
+| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T19 |
 | CI | about 20 minutes | 628 s in a clean clone of commit `8c4c8ab` with an empty HOME, 6 of 6 steps passed | `.ci/run` |
 
 ## Status
@@ -40,15 +40,16 @@ The RTL of both levels, the reference model and the self-checking testbench are 
 
 The partition is signed off. Its rows that end beside an SRAM's halo had stopped short of the nearest M5 strap, which left the cells at a row end 5.3 um of rail from the grid. The partition's ECO now extends those rails over the next strap, and the drop fell from 0.61% to 0.46% against 0.6% (P11). A fresh clone with an empty build folder rebuilt the partition and its sign-off gave the same 154 figures (P12).
 
-The top is signed off. T14 built it from RTL with the committed flow, and T15, T16 and T17 added the second, third and fourth rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. The fourth round buffers its hold endpoints before any other repair, while every net still has its extraction. Sign-off passes all 29 checks with +20.6 ps of setup at SS and +0.3 ps of hold at FF, and flat timing passes with +10.2 ps of setup and +0.3 ps of hold (T17). The hand-off views are built from T17 and P11 and read back (`make handoff handoff-check`).
+The top is signed off. T14 built it from RTL with the committed flow, and T15 to T17 and T19 added the second to fifth rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. The fourth and fifth rounds buffer their hold endpoints before any other repair, while every net still has its extraction. The fifth moves the partitions' clock two buffers later and then removes each hold buffer whose loads keep 8 ps of hold slack without it, 1,318 of them. Sign-off passes all 29 checks with +21.4 ps of setup at SS and +2.2 ps of hold at FF (T19). The hand-off views are built from T19 and P11 and read back (`make handoff handoff-check`).
+
+Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers and the slew buffers of global route, and both are below the ceilings of the specification's limits. The top's hold buffers, at 2,011, are 36% below T6's 3,162. `signoff/pending` is empty, since nothing that sign-off or the project's scripts judge still fails.
 
 These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Hold buffers at the top | 3,319 against 3,162 in T6, not well below it (T17). At the clock tree, 1,586 against the stock tree's 2,370 (T14, T5) | the mergers take 2,070 on the partitions' drain outputs and the ingress 1,049, behind a clock tree of about 1 ns at SS. The plan puts the clock pin on the west edge, 302 ps of trunk from the spine's middle at SS. A pin at the middle would save an estimated 220 ps and a few hundred buffers at most, and a faster trunk within the plan was not tried (`doc/physical.rst`) |
-
-Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers, the slew buffers of global route and its hold buffers, and both are below the ceilings of the specification's limits. `signoff/pending` is empty, since nothing that sign-off or the project's scripts judge still fails.
+| Release of the fifth ECO round | T19 passes sign-off and every own script, but only T17's database has been rebuilt from a clean clone (R1) | a clean rebuild of both levels with five rounds takes about 8 hours and has not been run, so release 1.0 stays at commit `4de57a4` |
+| Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. T17 had 46.4 ps, and the fifth round's route moved the ingress registers' clock arrivals |
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks and the cell breakdown.
 
@@ -79,6 +80,7 @@ The project needs these tools, all installed on the build machine and used where
 | `make top-final` | the top's clock tree, routing and final report, against views of the routed partition |
 | `make top-eco` | the first round of the top's closing ECO on its routed database: extraction, repair and placement, then detailed routing in sessions of its own (`flow/sfe/eco*.tcl`) |
 | `make top-eco-second`, `make top-eco-third`, `make top-eco-fourth` | the second, third and fourth rounds, each on the routed and extracted result of the round before |
+| `make top-eco-fifth` | the fifth round, which clocks the partitions two buffers later and removes the hold buffers that are no longer needed before its repair |
 | `make top-stream` | the top's nets renamed apart from its instances and its GDS with the partitions merged in, which sign-off reads |
 | `make top-clock-figures` | insertion delay of the top's registers and the partitions' clock pins at SS and FF |
 | `make cell-breakdown` | each level's cells by class, against the planned counts |
