@@ -4,7 +4,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 ![The routed top: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. T19 has not yet been rebuilt from a clean clone. The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
+Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20). The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release of the fifth ECO round | T19 passes sign-off and every own script, but only T17's database has been rebuilt from a clean clone (R1) | a clean rebuild of both levels with five rounds takes about 8 hours and has not been run, so release 1.0 stays at commit `4de57a4` |
+| Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20), but only T17's database has been rebuilt from a clean clone (R1) | a clean rebuild of both levels with five rounds takes about 8 hours and has not been run, so release 1.0 stays at commit `4de57a4` |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. T17 had 46.4 ps, and the fifth round's route moved the ingress registers' clock arrivals |
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks and the cell breakdown.
