@@ -36,6 +36,17 @@ Mode       Case analysis                                                        
 ``bist``   ``test_mode`` 0, ``scan_en`` 0, SRAM inputs taken from the BIST      March C- at speed, the TAP and the BIST status crossings
 =========  ===================================================================  ==========================================================
 
+Clock arrival in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's clock tree is built by the tree builder and then changed at three points before timing repair (``flow/sfe_partition/clock.tcl``).
+
+Each SRAM takes its clock from the root of the register tree through a buffer of its own beside its clock pin, so it is clocked ahead of the registers that feed it. The lead follows from the SRAM's view. An input must hold 50 ps after the SRAM's edge, and the hold uncertainty adds 8 ps. The shortest input path, a register's clock-to-output and the BIST mux, takes about 45 ps at FF, so the SRAM must lead the registers beside it by at least 13 ps at FF, and by about 25 ps once the flow's 5 ps hold margin and the 5% derates on the unshared clock paths are counted. The lead costs the SRAM's input paths as much setup time. An input must arrive 50 ps before the edge, and a register beside the SRAM reaches it in about 150 ps at SS, which leaves several hundred ps for the lead. The SRAM's output paths gain the lead. Their clock-to-output is 218 ps in the view and 240 ps with the 10% derate, and they are the partition's tightest start points. At the clock tree step of P14 the SRAMs lead the registers' mean arrival by 26 to 33 ps at FF and 73 to 83 ps at SS. The worst SRAM input then keeps 121 ps of setup slack at SS, the worst SRAM output 310 ps of setup slack at SS and 127 ps of hold slack at FF. The lead is larger at SS because the levels of the tree that it skips scale with the corner and the wire to the SRAM does not. These margins rest on the SRAM's typical-only view and are estimates.
+
+Port budgets count from the mean arrival of all registers. The tree builder balances the tree of the ungated registers against the 86 clock gates' trees with delay buffers at its root. In P14, once the SRAMs' buffers loaded that root, the 2,294 ungated registers lay 31.5 ps after the 4,278 gated ones at FF and 41.3 ps at SS. The mean then lay near the gated registers, and the port registers, which are ungated, lay after it. The clock step takes the delay buffers out one at a time while the gap exceeds 9 ps at FF, which removed two and left 3.9 ps at FF and -10.1 ps at SS. The remaining hold delay at the port registers comes from the 5% derates on the reference register's clock path and on the port register's, which share nothing below the clock pin.
+
+Once the tree is built, the scan chains are stitched again by the tree. The flip-flops of one leaf follow each other, from the latest clock arrival to the earliest, so that a hop within a leaf never captures later than it launches, and the leaves follow the strips of the placement's order. The 6,713 flip-flops lie on 616 leaves, and the four chains cross between leaves 614 times.
+
 There are two resets. ``rst_n`` resets the core. Its assertion clears the reset synchronizer in the top directly, and the top releases the core a fixed number of cycles after the synchronized release. Each partition receives a registered, synchronous copy. ``trst_n`` resets the test access port alone. Core registers have a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. The reset synchronizers and the TAP are not scanned. What each reset does on its own, and its minimum length, is given under `Reset of one domain`_.
 
 Top level
@@ -338,7 +349,7 @@ The two resets assert asynchronously and are timed only by a bound on their asse
 Test
 ----
 
-Full scan covers every core register. Each partition has four chains and the top has four of its own, each on its own pair of top ports, 36 chains in all. The chains of a level are stitched by location, balanced within 10%, and end on no synchronizer's first stage. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``sfe_clock_gate``, with their test enable on ``scan_en``, which opens each gate while the chains shift. With the planned 6,500 registers a partition's chains are near 1,600 flip-flops each, which shift in about 16 us at 100 MHz.
+Full scan covers every core register. Each partition has four chains and the top has four of its own, each on its own pair of top ports, 36 chains in all. The chains of a level are stitched by location after placement, balanced within 10%, and end on no synchronizer's first stage. The partition's chains are stitched again once its clock tree is built, one clock leaf after another (see `Clock arrival in the partition`_). Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``sfe_clock_gate``, with their test enable on ``scan_en``, which opens each gate while the chains shift. With the planned 6,500 registers a partition's chains are near 1,600 flip-flops each, which shift in about 16 us at 100 MHz.
 
 The test access port is an IEEE 1149.1 controller with BYPASS, IDCODE, a BIST control register and a BIST status register. BIST starts when the control register's ``run`` bit is set and runs at speed on ``clk`` in all partitions at once. While it runs the core datapath of the top and of the partitions is held in reset, with the BIST engines and their status excepted, so ``s_axis_tready`` and every egress ``tvalid`` are low and the SRAM contents it destroys are never read as traffic. Clearing ``run`` ends BIST with the bitmap clear, as after a core reset.
 

@@ -33,7 +33,7 @@ PARTITION_PLACE_VARIABLES := PLACE_* GPL_* POST_GLOBAL_PLACE_TCL CELL_PAD_*
 PARTITION_PLACE_FILES = flow/sfe_partition/stitch.tcl flow/lib/scan.tcl
 
 PARTITION_CTS_VARIABLES := PARTITION_SDC *_CTS_* CTS_* SKIP_CTS_REPAIR_TIMING *_SLACK_MARGIN
-PARTITION_CTS_FILES = flow/sfe_partition/clock_sinks.tcl flow/sfe_partition/clock.tcl flow/lib/clock.tcl
+PARTITION_CTS_FILES = flow/sfe_partition/clock_sinks.tcl flow/sfe_partition/clock.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 
 PARTITION_ROUTE_VARIABLES := *ROUTING_LAYER* *_GLOBAL_ROUTE_* *_DETAIL_ROUTE_* SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_* FILL_*
 PARTITION_ROUTE_FILES =
