@@ -281,5 +281,33 @@ if {[llength $levels] > 0} {
     puts "$level: $path"
   }
 }
+# hold buffer goals, as a level's name and a count
+set goals [expr {[info exists ::env(CELL_BREAKDOWN_HOLD_GOALS)] ? $::env(CELL_BREAKDOWN_HOLD_GOALS) : ""}]
+if {[llength $goals] % 2 != 0} {
+  puts "FAIL: CELL_BREAKDOWN_HOLD_GOALS must list a level and a count for each goal"
+  incr failures
+  set goals {}
+}
+foreach {goal_level goal} $goals {
+  set found 0
+  foreach {level counts units path} $levels {
+    if {[lindex [split $level /] 0] ne $goal_level} {
+      continue
+    }
+    set found 1
+    set held [count $counts hold_buffers]
+    if {$held > $goal} {
+      puts "FAIL: $level: $held hold buffers against a goal of at most $goal"
+      incr failures
+    } else {
+      puts "$level: $held hold buffers, goal at most $goal"
+    }
+  }
+  if {!$found} {
+    puts "FAIL: no counted level $goal_level for a hold buffer goal"
+    incr failures
+  }
+}
+
 puts "CELL BREAKDOWN [expr {$failures ? "FAIL" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]

@@ -17,6 +17,11 @@ if {![info exists ::env(FLAT_MODE)]} {
   }
   set failures 0
   set rows {}
+
+  # release goals in ps, for every mode at both corners
+  set setup_goal [expr {[info exists ::env(FLAT_SETUP_GOAL)] ? $::env(FLAT_SETUP_GOAL) : 0}]
+  set hold_goal [expr {[info exists ::env(FLAT_HOLD_GOAL)] ? $::env(FLAT_HOLD_GOAL) : 0}]
+  puts "goals: setup $setup_goal ps, hold $hold_goal ps"
   foreach corner {SS FF} {
     set sessions {}
     foreach mode {func shift bist} {
@@ -47,6 +52,11 @@ if {![info exists ::env(FLAT_MODE)]} {
         continue
       }
       if {$setup < 0 || $hold < 0} {
+        incr failures
+      }
+      if {$setup < $setup_goal || $hold < $hold_goal} {
+        puts [format "FAIL: %s at %s gave %.1f ps of setup and %.1f ps of hold against goals of %.1f and %.1f ps" \
+          $mode $corner $setup $hold $setup_goal $hold_goal]
         incr failures
       }
       lappend rows [list $mode $corner $setup $setup_total $hold $hold_total $parasitics]

@@ -12,7 +12,7 @@ scripts_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb
 SCRIPTS_PARTITION_DATABASE ?= $(firstword $(wildcard build/sfe_partition/eco/8_swap.odb) $(call scripts_stage,$(SCRIPTS_PARTITION_RESULTS)))
 SCRIPTS_TOP_DATABASE ?= $(firstword $(wildcard build/sfe/eco/fifth/8_names.odb) $(call scripts_stage,$(SCRIPTS_TOP_RESULTS)))
 
-.PHONY: scripts-netlists scan-flush scan-flush-flat scan-flush-bad flat-timing flat-timing-bad ir-map ir-map-placed ir-map-bad slvt slvt-bad
+.PHONY: scripts-netlists scan-flush scan-flush-flat scan-flush-bad flat-timing flat-timing-bad flat-timing-goal-bad ir-map ir-map-placed ir-map-bad slvt slvt-bad
 
 # netlists of the latest stage of both flows
 scripts-netlists:
@@ -69,8 +69,13 @@ FLAT_INPUTS = FLAT_TOP_NETLIST=$(SCRIPTS_WORK)/sfe.v FLAT_PARTITION_NETLIST=$(SC
 FLAT_NETLISTS = scripts-netlists
 endif
 
+# release 1.1 keeps release 1.0's flat slack, 10.2 ps of setup at SS and 2.2 ps of hold at FF
+FLAT_SETUP_GOAL := 10.2
+FLAT_HOLD_GOAL := 2.2
+
 flat-timing: $(FLAT_NETLISTS)
-	$(FLAT_INPUTS) FLAT_WORK=$(SCRIPTS_WORK)/flat_timing FLOW_HOME=$(FLOW_HOME) tclsh scripts/flat_timing.tcl
+	$(FLAT_INPUTS) FLAT_WORK=$(SCRIPTS_WORK)/flat_timing FLOW_HOME=$(FLOW_HOME) \
+		FLAT_SETUP_GOAL=$(FLAT_SETUP_GOAL) FLAT_HOLD_GOAL=$(FLAT_HOLD_GOAL) tclsh scripts/flat_timing.tcl
 
 # both levels get a SPEF that annotates only the clock port
 FLAT_TIMING_BAD := tests/cases/flat_timing_bad
@@ -85,6 +90,13 @@ flat-timing-bad: scripts-netlists
 	grep -q "drivers lack parasitics" $(SCRIPTS_WORK)/flat_timing_bad.log
 	grep -q "FLAT TIMING FAIL" $(SCRIPTS_WORK)/flat_timing_bad.log
 	@echo "flat timing failed on the unannotated netlists as it should"
+
+# the built layout against goals that no layout meets
+flat-timing-goal-bad: $(FLAT_NETLISTS)
+	$(FLAT_INPUTS) FLAT_WORK=$(SCRIPTS_WORK)/flat_timing_goal_bad FLOW_HOME=$(FLOW_HOME) FLAT_SETUP_GOAL=1000 FLAT_HOLD_GOAL=1000 \
+		tclsh scripts/flat_timing.tcl > $(SCRIPTS_WORK)/flat_timing_goal_bad.log 2>&1; test $$? -eq 1
+	grep -q "against goals of 1000.0 and 1000.0 ps" $(SCRIPTS_WORK)/flat_timing_goal_bad.log
+	@echo "flat timing failed on goals that no layout meets as it should"
 
 # ir tile map
 # each instance counts at its higher drop of the power virus's two windows. a level's whole sign-off run
@@ -203,22 +215,26 @@ fixed-latency-bad:
 
 cell_breakdown_column = $(1)/$(basename $(notdir $(2))) $(2) $(3)
 
+# hold buffer goals of release 1.1
+CELL_BREAKDOWN_HOLD_GOALS := sfe_partition 3000 sfe 2011
+
 cell-breakdown:
 	@test -n "$(SCRIPTS_PARTITION_DATABASE)" -a -n "$(SCRIPTS_TOP_DATABASE)" || { echo "FAIL: a flow has no placed database"; exit 1; }
 	CELL_BREAKDOWN_LEVELS="$(call cell_breakdown_column,sfe_partition,$(SCRIPTS_PARTITION_RESULTS)/1_synth.odb,22000) \
 		$(call cell_breakdown_column,sfe_partition,$(SCRIPTS_PARTITION_DATABASE),22000) \
 		$(call cell_breakdown_column,sfe,$(SCRIPTS_TOP_RESULTS)/1_synth.odb,16000) \
 		$(call cell_breakdown_column,sfe,$(SCRIPTS_TOP_DATABASE),16000)" \
-		$(SCRIPTS_OPENROAD) scripts/cell_breakdown.tcl
+		CELL_BREAKDOWN_HOLD_GOALS="$(CELL_BREAKDOWN_HOLD_GOALS)" $(SCRIPTS_OPENROAD) scripts/cell_breakdown.tcl
 
 CELL_BREAKDOWN_BAD := tests/cases/cell_breakdown_bad
 cell-breakdown-bad:
 	mkdir -p $(SCRIPTS_WORK)
-	CELL_BREAKDOWN_BAD_DATABASE=$(SCRIPTS_WORK)/cell_breakdown_bad.odb FLOW_HOME=$(FLOW_HOME) \
+	CELL_BREAKDOWN_BAD_DATABASE=$(SCRIPTS_WORK)/cell_breakdown_bad.odb CELL_BREAKDOWN_GOAL_DATABASE=$(SCRIPTS_WORK)/cell_breakdown_goal.odb \
+		FLOW_HOME=$(FLOW_HOME) \
 		$(SCRIPTS_OPENROAD) $(CELL_BREAKDOWN_BAD)/build.tcl > $(SCRIPTS_WORK)/cell_breakdown_bad.log 2>&1
 	CELL_BREAKDOWN_LEVELS="unknown $(SCRIPTS_WORK)/cell_breakdown_bad.odb 10 text $(CELL_BREAKDOWN_BAD)/text.odb 10 \
-		missing $(CELL_BREAKDOWN_BAD)/missing.odb 10" \
-		$(SCRIPTS_OPENROAD) scripts/cell_breakdown.tcl >> $(SCRIPTS_WORK)/cell_breakdown_bad.log 2>&1; test $$? -eq 1
+		missing $(CELL_BREAKDOWN_BAD)/missing.odb 10 over $(SCRIPTS_WORK)/cell_breakdown_goal.odb 10" \
+		CELL_BREAKDOWN_HOLD_GOALS="over 0 absent 10" $(SCRIPTS_OPENROAD) scripts/cell_breakdown.tcl >> $(SCRIPTS_WORK)/cell_breakdown_bad.log 2>&1; test $$? -eq 1
 	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/cell_breakdown_bad.log || { echo "missing: $$line"; exit 1; }; done \
 		< $(CELL_BREAKDOWN_BAD)/expected.txt
 	@echo "cell breakdown failed on the bad database as it should"

@@ -112,3 +112,16 @@ reason = "trst_n clears the TAP asynchronously and is released while tms is high
 what = "constant_output"
 names = ["m_axis0_tuser[6]", "m_axis0_tuser[7]", "m_axis1_tuser[6]", "m_axis1_tuser[7]", "m_axis2_tuser[6]", "m_axis2_tuser[7]", "m_axis3_tuser[6]", "m_axis3_tuser[7]"]
 reason = "tuser[7:0] is the consumer, and port K carries only consumers 64K to 64K+63, so tuser[7:6] equals K by design"
+
+# release 1.1 keeps release 1.0's slack and gives the port registers 5 ps under the clocks bar
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.021365
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.002153
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.042

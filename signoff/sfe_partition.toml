@@ -59,3 +59,12 @@ against = "mean"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no test-only mux, since its clock gates open on scan_en and its SRAM inputs take the BIST path, so test_mode only keeps the partition's scan interface the same as the top's"
+
+# release 1.1 keeps release 1.0's slack
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010185
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004823

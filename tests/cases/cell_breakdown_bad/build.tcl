@@ -44,3 +44,9 @@ $master setFrozen
 odb::dbInst_create $block $master buffer0
 
 write_db $::env(CELL_BREAKDOWN_BAD_DATABASE)
+
+# a database of known cells alone, with one hold buffer more than its goal allows
+foreach name {spare0 hold2 _3__4 buffer0} {
+  odb::dbInst_destroy [$block findInst $name]
+}
+write_db $::env(CELL_BREAKDOWN_GOAL_DATABASE)
