@@ -41,7 +41,7 @@ Clock arrival in the partition
 
 The partition's clock tree is built by the tree builder and then changed at three points before timing repair (``flow/sfe_partition/clock.tcl``).
 
-Each SRAM takes its clock from the root of the register tree through a buffer of its own beside its clock pin, so it is clocked ahead of the registers that feed it. The lead follows from the SRAM's view. An input must hold 50 ps after the SRAM's edge, and the hold uncertainty adds 8 ps. The shortest input path, a register's clock-to-output and the BIST mux, takes about 45 ps at FF, so the SRAM must lead the registers beside it by at least 13 ps at FF, and by about 25 ps once the flow's 5 ps hold margin and the 5% derates on the unshared clock paths are counted. The lead costs the SRAM's input paths as much setup time. An input must arrive 50 ps before the edge, and a register beside the SRAM reaches it in about 150 ps at SS, which leaves several hundred ps for the lead. The SRAM's output paths gain the lead. Their clock-to-output is 218 ps in the view and 240 ps with the 10% derate, and they are the partition's tightest start points. At the clock tree step of P14 the SRAMs lead the registers' mean arrival by 26 to 33 ps at FF and 73 to 83 ps at SS. The worst SRAM input then keeps 121 ps of setup slack at SS, the worst SRAM output 310 ps of setup slack at SS and 127 ps of hold slack at FF. The lead is larger at SS because the levels of the tree that it skips scale with the corner and the wire to the SRAM does not. These margins rest on the SRAM's typical-only view and are estimates.
+Each SRAM takes its clock from the root of the register tree through a buffer of its own beside its clock pin, so it is clocked ahead of the registers that feed it. The lead follows from the SRAM's view. An input must hold 50 ps after the SRAM's edge, and the hold uncertainty and the flow's hold margin add 13 ps. The shortest input path, a register's clock-to-output and the BIST mux, takes about 45 ps at FF, or 43 ps with the 5% early derate, and the launching register's clock path below the point that it shares with the SRAM's loses about 7 ps more to the derate. The SRAM must therefore lead the registers beside it by about 30 ps at FF. The lead costs the SRAM's input paths as much setup time. An input must arrive 50 ps before the edge, and a register beside the SRAM reaches it in about 150 ps at SS, which leaves several hundred ps for the lead. The SRAM's output paths gain the lead. Their clock-to-output is 218 ps in the view and 240 ps with the 10% derate, and they are the partition's tightest start points. At the clock tree step of P14 the SRAMs lead the registers' mean arrival by 44 to 51 ps at FF and 106 to 116 ps at SS, once the register tree's root has been trimmed as below, which is more than hold needs. The worst SRAM input then keeps 121 ps of setup slack at SS, the worst SRAM output 310 ps of setup slack at SS and 127 ps of hold slack at FF, and the SRAMs' clock pins see 24 to 25 ps of slew. The lead is larger at SS because the levels of the tree that it skips scale with the corner and the wire to the SRAM does not. These margins rest on the SRAM's typical-only view, whose 10% derate applies to its delays and not to its 50 ps setup and hold, and they are estimates.
 
 Port budgets count from the mean arrival of all registers. The tree builder balances the tree of the ungated registers against the 86 clock gates' trees with delay buffers at its root. In P14, once the SRAMs' buffers loaded that root, the 2,294 ungated registers lay 31.5 ps after the 4,278 gated ones at FF and 41.3 ps at SS. The mean then lay near the gated registers, and the port registers, which are ungated, lay after it. The clock step takes the delay buffers out one at a time while the gap exceeds 9 ps at FF, which removed two and left 3.9 ps at FF and -10.1 ps at SS. The remaining hold delay at the port registers comes from the 5% derates on the reference register's clock path and on the port register's, which share nothing below the clock pin.
 
@@ -344,7 +344,7 @@ The SRAM figures come from the kit's typical-only abstract view, and the margins
 
 Every partition port is registered inside the partition, and the top drives and receives it from registers in the spine. Each side of a partition port is therefore one register and a wire. The outside share is 40%, as at the adjacent ingress, which leaves the partition room for port registers placed some way from their pins.
 
-The two resets assert asynchronously and are timed only by a bound on their assertion, since neither release needs a removal check. The ``run`` bit and the BIST status word cross between ``clk`` and ``tck`` through synchronizers, and each crossing wire is bounded to one ``clk`` period, so that a value settles before the next edge samples it. ``test_mode`` and ``scan_en`` are held by case analysis in all modes and are not timed as data. Each partition's ``clk`` pin is balanced at the top against the top's registers, using the insertion delay of the partition's timing view, and the fifth round of the top's closing ECO then clocks the partitions two buffers later, since the bus paths into them have hold slack to spare and the drain paths out of them need it.
+The two resets assert asynchronously and are timed only by a bound on their assertion, since neither release needs a removal check. The ``run`` bit and the BIST status word cross between ``clk`` and ``tck`` through synchronizers, and each crossing wire is bounded to one ``clk`` period, so that a value settles before the next edge samples it. ``test_mode`` and ``scan_en`` are held by case analysis in all modes and are not timed as data. Each partition's ``clk`` pin is balanced at the top against the top's registers, using the insertion delay of the partition's timing view. The top's clock tree step then clocks the partitions later, one buffer at a time on the partition branch, since the bus paths into them have hold slack to spare and the drain paths out of them need it. It adds buffers while the worst drain path's hold slack at FF lies below the worst bus path's, and keeps a buffer only where the bus paths keep 20 ps of hold slack at FF and the drain paths 60 ps of setup slack at SS, both before timing repair.
 
 Test
 ----

@@ -1,5 +1,5 @@
 # the top's signed-off run: its database, DEF, netlist and GDS where the run kept it, and sign-off's parasitics
-HANDOFF_TOP_RUN ?= $(TOP_ECO_FIFTH)
+HANDOFF_TOP_RUN ?= $(TOP_ECO_SECOND)
 HANDOFF_TOP_DATABASE ?= $(HANDOFF_TOP_RUN)/8_names.odb
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_RUN)/8_names.def
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RUN)/8_names.v

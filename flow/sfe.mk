@@ -40,7 +40,7 @@ TOP_PLACE_VARIABLES := PLACE_* GPL_* PRE_GLOBAL_PLACE_* POST_GLOBAL_PLACE_* PRE_
 TOP_PLACE_FILES = flow/sfe/global_place.tcl flow/sfe/stitch.tcl flow/sfe/detail_place.tcl $(TOP_LIBRARY)
 
 TOP_CTS_VARIABLES := CTS_* PRE_CTS_* POST_CTS_* SKIP_CTS_REPAIR_TIMING *_SLACK_MARGIN
-TOP_CTS_FILES = flow/sfe/clock_setup.tcl flow/sfe/clock.tcl constraints/sfe_func.sdc $(TOP_PARTITION_VIEWS)
+TOP_CTS_FILES = flow/sfe/clock_setup.tcl flow/sfe/clock.tcl flow/lib/clock.tcl constraints/sfe_func.sdc $(TOP_PARTITION_VIEWS)
 
 TOP_GRT_VARIABLES := *ROUTING_LAYER* *_GLOBAL_ROUTE_* GLOBAL_ROUTE_* SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_* *_ANTENNAS_*
 TOP_GRT_FILES = flow/sfe/global_route.tcl
@@ -65,13 +65,10 @@ endef
 
 TOP_ECO := $(TOP_WORK)/eco
 TOP_ECO_SECOND := $(TOP_ECO)/second
-TOP_ECO_THIRD := $(TOP_ECO)/third
-TOP_ECO_FOURTH := $(TOP_ECO)/fourth
-TOP_ECO_FIFTH := $(TOP_ECO)/fifth
 TOP_ECO_CORES ?= 8
 TOP_SIGNOFF_VIEWS ?= build/sfe_partition/views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-eco-third top-eco-fourth top-eco-fifth top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
 
 top-synth: partition-early-abstract
 	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
@@ -138,40 +135,29 @@ define eco_round
 	fi
 endef
 
-# Each round repairs the routed and extracted result of the one before. A round's repair times a net that it
-# changes on an estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby.
-# Once routed, the path from partition7's drain_data[59] into merger3 came 15 ps faster than the first round had
-# assumed, and the second round's route took 4.3 fF off partition7's drain_data[122].
+# The second round repairs the routed and extracted result of the first. A round's repair times a net that it
+# changes on an estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby,
+# so the second round buffers its hold endpoints from a fresh timing of the extraction before any other repair. It
+# first removes each hold buffer whose loads keep 8 ps of hold slack at both corners without it, since global
+# routing's repair times hold on estimated wires.
 top-eco-second: top-eco
-	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second)
+	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second,ECO_ENDPOINTS_FIRST=1 ECO_HOLD_RECOVERY=8)
 
-top-eco-third: top-eco-second
-	$(call eco_round,third,second,$(TOP_ECO_SECOND),$(TOP_ECO_THIRD),7_eco_third)
-
-# the fourth round buffers its hold endpoints before any other repair
-top-eco-fourth: top-eco-third
-	$(call eco_round,fourth,third,$(TOP_ECO_THIRD),$(TOP_ECO_FOURTH),7_eco_fourth,ECO_ENDPOINTS_FIRST=1)
-
-# The fifth round moves the partitions' clock two buffers later, which the merger paths' hold allows, and then
-# removes each hold buffer whose loads keep 8 ps of hold slack without it, before buffering its hold endpoints.
-top-eco-fifth: top-eco-fourth
-	$(call eco_round,fifth,fourth,$(TOP_ECO_FOURTH),$(TOP_ECO_FIFTH),7_eco_fifth,ECO_ENDPOINTS_FIRST=1 ECO_PARTITION_CLOCK_DELAY=2 ECO_HOLD_RECOVERY=8)
-
-top-stream: top-eco-fifth partition-stream
-	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream fifth $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
+top-stream: top-eco-second partition-stream
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream second $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
 		flow/sfe/names.tcl flow/sfe/net_names.tcl flow/sfe/stream.tcl flow/lib/split_short_segments.py $(TOP_PARTITION_GDS); then \
-		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_FIFTH)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
-		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_FIFTH)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
+		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_SECOND)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
+		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_SECOND)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
 		$(TOP_STAGE) stamp $(TOP_STAGES) stream; \
 	fi
 
 # insertion delay of the top's registers and the partitions' clock pins at SS and FF, one session a corner
-top-clock-figures: top-eco-fifth
+top-clock-figures: top-eco-second
 	for corner in slow fast; do \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/sfe/clock_figures.tcl \
-			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO_FIFTH))/7_eco.odb \
-			CLOCK_SPEF=$(abspath $(TOP_ECO_FIFTH))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO_FIFTH))/clock_$$corner.txt || exit 1; \
-		cat $(TOP_ECO_FIFTH)/clock_$$corner.txt; \
+			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO_SECOND))/7_eco.odb \
+			CLOCK_SPEF=$(abspath $(TOP_ECO_SECOND))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO_SECOND))/clock_$$corner.txt || exit 1; \
+		cat $(TOP_ECO_SECOND)/clock_$$corner.txt; \
 	done
 
 # reports for one stage, 3_place by default, without rebuilding it
@@ -199,5 +185,5 @@ top-picture: top-place
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/sfe/picture.tcl
 
 top-picture-routed: top-stream
-	klayout -zz -rd gds=$(TOP_ECO_FIFTH)/sfe.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
+	klayout -zz -rd gds=$(TOP_ECO_SECOND)/sfe.gds -rd png=runs/sfe_routed.png -rd width=3200 -rd height=1040 \
 		-r flow/lib/gds_picture.py

@@ -10,7 +10,7 @@ SCRIPTS_OPENROAD = openroad -exit -no_splash -threads 1
 # the latest database that each flow has written
 scripts_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 SCRIPTS_PARTITION_DATABASE ?= $(firstword $(wildcard build/sfe_partition/eco/8_swap.odb) $(call scripts_stage,$(SCRIPTS_PARTITION_RESULTS)))
-SCRIPTS_TOP_DATABASE ?= $(firstword $(wildcard build/sfe/eco/fifth/8_names.odb) $(call scripts_stage,$(SCRIPTS_TOP_RESULTS)))
+SCRIPTS_TOP_DATABASE ?= $(firstword $(wildcard build/sfe/eco/second/8_names.odb) $(call scripts_stage,$(SCRIPTS_TOP_RESULTS)))
 
 .PHONY: scripts-netlists scan-flush scan-flush-flat scan-flush-bad flat-timing flat-timing-bad flat-timing-goal-bad ir-map ir-map-placed ir-map-bad slvt slvt-bad
 
@@ -126,7 +126,7 @@ $(IR_MAP_WINDOWS)/%-fill/ir/VSS.voltage.csv:
 
 # the top counts each partition at the power of the partition's own sign-off run
 $(IR_MAP_WINDOWS)/sfe_partition-fill/ir/VSS.voltage.csv: build/sfe_partition/eco/8_swap.odb
-$(IR_MAP_WINDOWS)/sfe-fill/ir/VSS.voltage.csv: build/sfe/eco/fifth/8_names.odb $(SCRIPTS_PARTITION_SIGNOFF)/report.json
+$(IR_MAP_WINDOWS)/sfe-fill/ir/VSS.voltage.csv: build/sfe/eco/second/8_names.odb $(SCRIPTS_PARTITION_SIGNOFF)/report.json
 
 # a trial of the map on voltages solved on the placed databases at a guessed activity, with the
 # partitions drawing no power at the top, so its figures are no sign-off result. its one activity

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/sfe/flow/results/asap7/sfe/base/1_synth.v"
-odb = "build/sfe/eco/fifth/8_names.odb"
-gds = "build/sfe/eco/fifth/sfe.gds"
+odb = "build/sfe/eco/second/8_names.odb"
+gds = "build/sfe/eco/second/sfe.gds"
 
 # the power view keeps the kit's timing and drops its per-edge power, and each partition's own run adds 4 mW per instance
 [[macro]]

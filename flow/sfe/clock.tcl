@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. lib clock.tcl]
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(CTS_SDC)
@@ -162,6 +164,66 @@ for {set step 1} {$step <= 16} {incr step} {
   }
   estimate_parasitics -placement
 }
+
+# partition offset
+# the drain paths out of the partitions need hold delay, while the paths into them keep hold slack
+# behind the partitions' port registers. The partition branch is lengthened one buffer at a time
+# while the worst path out's hold slack at FF stays below the worst path in's, and a buffer stays
+# only where the paths in keep 20 ps of hold slack at FF and the paths out 60 ps of setup slack at
+# SS. The 20 ps cover the 10 ps by which flat timing read the bus paths below the partition's fast
+# view, and the estimated wires of this step.
+
+# find_timing_paths from a partition's output pins crashed an STA session, so the pins' own slacks stand in
+proc worst_slack_of {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin $property])}]
+  }
+  return $worst
+}
+
+proc partition_slacks {drain_pins bus_pins} {
+  list [worst_slack_of $drain_pins slack_min] [worst_slack_of $bus_pins slack_min] [worst_slack_of $drain_pins slack_max]
+}
+
+# functional pins alone, since the few scan paths across the partition edge take their own buffers
+set drain_pins {}
+set bus_pins {}
+foreach pin [get_pins partition*/*] {
+  set name [get_property $pin lib_pin_name]
+  if {[regexp {^(clk|test_mode|scan_en|scan_in|scan_out)} $name]} {
+    continue
+  }
+  if {[get_property $pin direction] eq "output"} {
+    lappend drain_pins $pin
+  } else {
+    lappend bus_pins $pin
+  }
+}
+set slacks [partition_slacks $drain_pins $bus_pins]
+for {set step 1} {$step <= 8} {incr step} {
+  puts [format "clock: worst hold slack %.1f ps on paths out of the partitions and %.1f ps on paths in, worst setup slack %.1f ps on paths out" {*}$slacks]
+  if {[lindex $slacks 0] >= [lindex $slacks 1]} {
+    break
+  }
+  set partition_chain [clock_lengthen $partition_chain clock_partition_offset_$step]
+  estimate_parasitics -placement
+  set trial [partition_slacks $drain_pins $bus_pins]
+  lassign $trial drain_hold bus_hold drain_setup
+  if {$drain_hold > $bus_hold || $bus_hold < 20 || $drain_setup < 60} {
+    set partition_chain [[bypass_clock_buffer [[ord::get_db_block] findInst $partition_chain]] getName]
+    estimate_parasitics -placement
+    break
+  }
+  set slacks $trial
+}
+puts [format "clock: partition registers %.1f ps after the top's registers" \
+  [expr {[clock_mean $partition_pins] + $insertion - [clock_mean $registers]}]]
+
+# port budgets against the changed tree
+source $::env(CTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # taps
 # spread of the registers below each 52 um tap, as built

@@ -83,36 +83,6 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered by [$buffer getName]"
 }
 
-# partition clock delay
-# The merger paths from the partitions' drain outputs carry most of the top's hold buffers, while the bus paths
-# into the partitions keep over 30 ps of hold slack in flat timing at FF. Buffers after the first buffer of the
-# partition branch's delay chain move every partition's clock later, where both nets are short.
-if {[info exists ::env(ECO_PARTITION_CLOCK_DELAY)]} {
-  set skew_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set chain [$block findInst clock_partition_delay_1]
-  if {$chain eq "NULL"} {
-    error "eco: no clock_partition_delay_1 in the database"
-  }
-  lassign [$chain getLocation] x y
-  set net [[$chain findITerm Y] getNet]
-  set loads [lsearch -all -inline -not [$net getITerms] [$chain findITerm Y]]
-  for {set index 1} {$index <= $::env(ECO_PARTITION_CLOCK_DELAY)} {incr index} {
-    set inst [odb::dbInst_create $block $skew_master clock_partition_skew_$index]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set skew_net [odb::dbNet_create $block clock_partition_skew_$index]
-    $skew_net setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $skew_net
-    set net $skew_net
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts "eco: partition clock delayed by $::env(ECO_PARTITION_CLOCK_DELAY) buffers"
-}
-
 # surplus hold buffers
 # A hold buffer goes when every pin that it drives keeps the recovery slack without it, at both corners. The
 # trial moves its loads to its input net, and moves them back where a pin falls short, which leaves the wires

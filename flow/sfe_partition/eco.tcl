@@ -127,6 +127,10 @@ foreach inst $changed {
     puts "eco: added [$inst getName] [$master getName]"
   }
 }
+
+# a new cell that abuts a routed one can take the access points of its pins (DRT-1231), so new and
+# resized cells keep a site free on each side
+set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
 detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
