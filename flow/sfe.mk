@@ -97,7 +97,7 @@ define eco_route
 	for attempt in 1 2 3 4; do \
 		before=$$(cat $(1)/cleared_nets.txt 2>/dev/null | wc -l); \
 		if $(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) ECO_DIR=$(abspath $(1)) \
-			run RUN_SCRIPT=$(CURDIR)/flow/sfe/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_$$attempt; then \
+			run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_$$attempt; then \
 			break; \
 		fi; \
 		after=$$(cat $(1)/cleared_nets.txt 2>/dev/null | wc -l); \
@@ -105,7 +105,7 @@ define eco_route
 	done
 endef
 
-TOP_ECO_INPUTS = flow/sfe/eco.tcl flow/sfe/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
+TOP_ECO_INPUTS = flow/sfe/eco.tcl flow/lib/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
 	$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib
 
 # the closing ECO repairs the routed top against the views that sign-off reads

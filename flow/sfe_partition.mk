@@ -78,13 +78,24 @@ partition-final: partition-route
 PARTITION_ECO := $(PARTITION_WORK)/eco
 PARTITION_ECO_CORES ?= 8
 PARTITION_ECO_VARIABLES := ECO_* CORNERS *_LIB_FILES
-PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl flow/sfe_partition/rail_ends.tcl constraints/sfe_partition_func.sdc
+PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl flow/lib/eco_route.tcl flow/sfe_partition/rail_ends.tcl constraints/sfe_partition_func.sdc
 
+# A route stopped by DRT-1231 starts again from the placed database with the named pins' nets cleared.
+# P14's ECO stopped three times on the same flip-flop input, a net that the ECO had not touched.
 partition-eco: partition-final
 	@if ! $(PARTITION_STAGE) check $(PARTITION_WORK)/stages eco final $(PARTITION_CONFIG) '$(PARTITION_ECO_VARIABLES)' \
 		'$(PARTITION_SETTINGS) eco_cores=$(PARTITION_ECO_CORES)' $(PARTITION_ECO_FILES); then \
 		rm -rf $(PARTITION_ECO) && \
 		$(PARTITION_ORFS) NUM_CORES=$(PARTITION_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+		for attempt in 1 2 3 4; do \
+			before=$$(cat $(PARTITION_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
+			if $(PARTITION_ORFS) NUM_CORES=$(PARTITION_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl \
+				RUN_LOG_NAME_STEM=7_eco_route_$$attempt; then \
+				break; \
+			fi; \
+			after=$$(cat $(PARTITION_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
+			if [ $$after -le $$before ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+		done && \
 		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages eco; \
 	fi
 

@@ -60,6 +60,7 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/sfe/detail_place.tcl
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/sfe/clock_setup.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/sfe/clock.tcl
 export CTS_SDC = $(TOP_ROOT)/constraints/sfe_func.sdc
+export ECO_SDC = $(CTS_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export HOLD_SLACK_MARGIN = 5

@@ -63,6 +63,7 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_VIEW)
 export ECO_SOURCE = $(RESULTS_DIR)/6_final.odb
 export ECO_SPEF = $(RESULTS_DIR)/6_final.spef
 export ECO_DIR = $(PROJECT_DIR)/build/sfe_partition/eco
+export ECO_SDC = $(PARTITION_SDC)
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 6
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

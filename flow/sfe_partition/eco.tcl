@@ -147,6 +147,7 @@ foreach inst $changed {
     }
   }
 }
+
 set touched [lsort -unique $touched]
 foreach net $touched {
   set wire [$net getWire]
@@ -158,43 +159,6 @@ puts "eco: [llength $touched] nets rerouted"
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $output/7_eco_drc.rpt -output_maze $output/maze.log -verbose 1 {*}$route_args
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-check_antennas -report_file $output/7_eco_antennas.rpt
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# router check
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations after detailed_route"
-if {$violations > 0} {
-  error "ECO routing has $violations violations, see $output/7_eco_drc.rpt"
-}
-
-# database and netlist
-# they are written before extraction, which drops the router's min-area patches from the wires
-write_db $output/7_eco.odb
-write_def $output/7_eco.def
-write_verilog $output/7_eco.v -remove_cells [find_physical_only_masters]
-
-# timing on the new extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output/7_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $output/7_eco.spef
-}
-report_eco_timing after
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 4
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 4
+# placed and globally routed
+# detailed routing runs in sessions of its own from this database, so that a stopped route can start again from it
+write_db $output/7_eco_placed.odb

@@ -19,7 +19,7 @@ if {[file exists $cleared_file]} {
 }
 if {[llength $cleared]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   global_route -start_incremental
   foreach name $cleared {
     set net [$block findNet $name]
@@ -88,7 +88,7 @@ write_verilog $output/7_eco.v -remove_cells [find_physical_only_masters]
 
 # timing on the new extraction
 set ::clock_tree_built 1
-source $::env(CTS_SDC)
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
