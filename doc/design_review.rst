@@ -148,3 +148,54 @@ Measuring the stated latencies and answering the mutant draws gave three more ca
      - serious
      - None in the design. ``+test=drops`` drops more than 128 copies for consumer p alone in partition p, then more than 128 for every consumer, and reads every counter each time.
      - ``+test=drops``, which catches that mutant in ``signoff run signoff/sfe_partition.toml --only lock,design,bench,mutants``, where 30 of 30 and 20 of 20 mutants are caught
+
+Review of the clock plan for release 1.1
+----------------------------------------
+
+The partition's clock tree step and the top's partition offset changed for release 1.1 (see *Specification*, sections *Clock arrival in the partition* and *Timing budgets*). A review of the changed plan by an engineer who had no part in the change gave the cases below. They are kept in the same form, with the runs that settle them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - Each SRAM's clock runs from the register tree's root through a long wire that the clock tree step estimates and sign-off checks only at clock pins and against the Liberty limits. A slow or crowded branch could break the clock slew limit or move the lead.
+     - serious
+     - None in the plan. The lead and the slew are read on the routed and extracted partition.
+     - the clock slew and electrical checks of P14's sign-off, which has not yet run. At P14's clock tree step the SRAMs' clock pins see 24 to 25 ps of slew
+   * - 23
+     - The lead was first stated before the register tree's root was trimmed, which moves the SRAMs with the ungated registers. The derivation also left out the data path's early derate and the derate on the launching register's clock path.
+     - moderate
+     - The specification states the lead after the trim, 44 to 51 ps at FF and 106 to 116 ps at SS in P14, and derives the need of about 30 ps at FF with both derates. The SRAM's 10% derate acts on its delays and not on its 50 ps setup and hold, which the specification now says.
+     - P14's clock tree step, read in an STA session of its own
+   * - 24
+     - The SRAM's figures rest on its typical-only view, which has no pulse width limit and gives 196 ps of clock-to-output at FF with the derate.
+     - minor
+     - The margins that rest on the view are marked as estimates.
+     - none beyond the view
+   * - 25
+     - Trimming the register tree's root moves the port registers earlier against the mean arrival, and one that was already early could pass the 5% bound of the port register skew.
+     - moderate
+     - None in the plan.
+     - the clocks check of P14's sign-off, which has not yet run
+   * - 26
+     - Within a leaf the restitched chains run from the latest clock arrival to the earliest, so each hop between leaves leaves a leaf at its earliest flip-flop and enters the next at its latest, which is the worst direction for hold.
+     - moderate
+     - Not changed. The reversed order, or leaves ordered by their arrival, has not been run.
+     - P14's clock tree step, 242 hold buffers at scan inputs against 3,245 for the stock step
+   * - 27
+     - The top's offset first guarded only the bus inputs and the drain outputs, with 20 ps of hold margin on the paths in, measured before repair on estimated wires and views. Moving the partitions later also costs ``drain_ready``, ``rst_n`` and ``bist_run`` hold and ``bus_credit``, ``bist_done`` and ``bist_fail`` setup, and flat timing read the bus paths about 10 ps below the fast view in T19.
+     - serious
+     - Every functional pin of the partitions is guarded, through each pin's own slack. The margin stays at 20 ps, since a 30 ps margin took no buffer on T21's first clock tree step and left 2,170 hold buffers there.
+     - ``make flat-timing`` on T21 and P14, which has not yet run
+   * - 28
+     - With three ECO rounds fewer, nothing yet shows that the top keeps release 1.0's slack, hold buffer count and flat timing.
+     - moderate
+     - The goals of release 1.1 are in the sign-off configurations and the project's scripts, so that a run that misses them fails.
+     - T21's sign-off, ``make flat-timing`` and ``make cell-breakdown``, which have not yet run. ``make cell-breakdown-bad`` fails a database with one hold buffer over its goal
+

@@ -52,7 +52,7 @@ Each tap drives its clock gates directly and its ungated registers through a buf
 
 After the tree, ``flow/sfe/clock.tcl`` trims the groups and the two branches. It delays each group by one buffer at a time at its root until its mean arrival lies within 10 ps of the 90th percentile of the groups' means. It then lengthens the delay chain of the earlier branch until the partitions' registers, at the insertion delay that the partition's slow view gives (300 ps), lie within 12 ps of the top's registers.
 
-The fifth round of the closing ECO then puts two ``BUFx12f_ASAP7_75t_L`` after the first buffer of the partition branch's delay chain, where both nets are short. This moves every partition's clock pin 33 ps later at SS and 20 ps later at FF, because the merger paths from the partitions' drain outputs needed hold buffers while the bus paths into the partitions kept over 30 ps of hold slack (see *Hold buffers*).
+The step then clocks the partitions later, one buffer at a time on the partition branch, because the drain paths out of the partitions need hold delay while the paths into them keep hold slack behind the partitions' port registers. A buffer stays while the worst hold slack of the paths out lies below that of the paths in, and only where the paths in keep 20 ps of hold slack and the paths out 60 ps of setup slack, all on the step's estimated wires and before repair. The functional pins alone count, since the few scan paths across a partition's edge take buffers of their own. On T21 the step took one buffer, which put the partitions' registers 36.9 ps after the top's at SS and left -4.9 ps of hold slack on the paths out and 28.3 ps on the paths in. Its hold repair then added 1,554 buffers, against 2,170 on the same placement without the buffer. Up to T19 the fifth round of the closing ECO made this move on the routed database instead, with two ``BUFx12f_ASAP7_75t_L`` that moved the partitions' clock pins 33 ps later at SS and 20 ps later at FF (see *Hold buffers*).
 
 The tree step estimates clock wires on M5 and placed the top's registers at 947 to 983 ps at SS.
 
@@ -73,6 +73,8 @@ At SS the partitions' registers lie between 6 ps before and 20 ps after the medi
 
 T5's stock tree spread the top's registers over 829 to 1,213 ps at SS, 384 ps against T19's 101.3 ps, and failed the port register skew and clock slew limits.
 
+Sign-off holds every register on a port path within 5% of the period, 47.06 ps, of the mean arrival at each corner, and release 1.1's goal is 42 ps at SS. The port registers are the ingress capture registers at the west end, the egress output registers at the east end and the reset and TAP registers. Each lies in a group of the tree, a clock gate's registers or a tap's ungated registers, and the step trims a group only by delaying it, up to eight buffers, towards the 90th percentile of the groups' means. In T19 the ingress capture registers set the figure, 47.05 ps at ``ingress.capture_data[68]``. A trial global route of the new clock tree step, on an earlier placement of the top and against the partition's views of a trial build, put the port registers within 21 ps of the mean at SS on estimated wires, which is an estimate and not a sign-off figure. Their figure on the extracted layout waits for T21's sign-off.
+
 Hold buffers
 ------------
 
@@ -80,12 +82,12 @@ T19 carries 2,011 hold buffers, against 3,162 in T6 (``make cell-breakdown``), w
 
 Most of the surplus was at the mergers, on the paths from the partitions' drain outputs. On T17 at FF, the path from partition7's ``drain_data[59]`` into ``merger3`` launched from a partition clock pin at 419.7 ps and captured at 693.8 ps, both with the derates, and only 28.5 ps of that came back as common clock path, since the partition branch leaves the register branch at the spine's middle. Its two hold buffers left it 19.9 ps of slack. The bus paths the other way, from the bus stages into the partitions, kept 43.4 ps of hold slack on the partition's fast view and 33.2 ps in flat timing at FF, because the partition holds its own hold buffers behind those inputs, and the drain paths kept over 200 ps of setup slack at SS. The fifth round therefore clocks the partitions later, by two buffers on the partition branch, and then tries each hold buffer in the order of its slack. A trial moves the buffer's loads to its input net, and the buffer goes where every load keeps 8 ps of hold slack at both corners, with the partitions' arcs timed 10% early as in every round. The margin of 8 ps leaves room for the route's new wires and the estimate on the changed nets. Trials at zero, two and three buffers of delay on T17's database removed 521, 1,318 and 1,647 buffers. Three buffers would have moved the partitions' clock about 30 ps at FF, which by estimate leaves the bus paths about 3 ps of hold slack in flat timing, so the round uses two.
 
-Of T19's hold buffers, 1,127 are at the mergers, against 2,070 in T17, and 690 at the ingress registers, against 1,049. The ingress paths' input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would save about 220 ps of insertion, which is an estimate and not a run. The clock tree step balances the partitions within 12 ps of the top's registers, so the same offset there, in place of the fifth round, would spare global routing's repair most of these buffers in a rebuild from RTL. That rebuild has not been run.
+Of T19's hold buffers, 1,127 are at the mergers, against 2,070 in T17, and 690 at the ingress registers, against 1,049. The ingress paths' input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would save about 220 ps of insertion, which is an estimate and not a run. The clock tree step now makes the offset itself (see *Clock distribution*). On T21 it took one buffer, and global routing's repair still left 1,146 hold buffers at the mergers, since its timing on the routed estimate put the merger queues' storage registers about 15 ps worse than the clock tree step's estimate had. The second round of the closing ECO removes the surplus on the extracted layout, as the fifth did on T17, and that round has not yet run on T21.
 
 Closing ECO
 -----------
 
-The top closes timing on its routed database in five rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/sfe/eco_route.tcl``). The first round extracts the final database of the flow, and each later round starts from the routed database and the extraction of the round before.
+The top closes timing on its routed database in two rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/lib/eco_route.tcl``). The first round extracts the final database of the flow, and the second starts from the routed database and the extraction of the first. The second buffers its hold endpoints from a fresh timing of the extraction before any other repair, after it has removed each hold buffer whose loads keep 8 ps of hold slack at both corners without it. Up to T19 the flow ran five rounds, the fifth of which also moved the partitions' clock, and the history below comes from those runs.
 
 A round times the layout against the partition views that sign-off reads. It repairs slew and capacitance with 10% margin, setup with 8 ps and hold with 3 ps, legalizes only the new and resized cells, and routes again the nets that they touch. The partitions' arcs are timed 10% early in place of the constraints' 5%, because the partition's fast view reaches a drain output about 8 ps later than the flat netlist does (record T15).
 

@@ -4,7 +4,9 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 ![The routed top: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20). The figures below are those of the commit that holds this file, and each names its run in `runs/README.rst`.
+Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
+
+Release 1.1 is in progress and not yet signed off. The committed flow now differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the new flow's figures so far (P14, T21). Each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -34,13 +36,28 @@ Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reprod
 | Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T19 |
 | CI | about 20 minutes | 613 s in a clean clone of commit `22d00c6` with an empty HOME, 6 of 6 steps passed | `.ci/run` |
 
+## Release 1.1
+
+| Figure | Release 1.0 or main | Target | New flow so far |
+|---|---|---|---|
+| Partition hold buffers | 7,617 (P11) | at most 3,000 | 937 after the clock tree step and 1,149 routed, before the ECO (P14) |
+| Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 1,554 after the clock tree step and 2,945 routed, before the two ECO rounds (T21) |
+| Partition placed cells | 34,341 (P11) | reported | 27,873 routed, before the ECO (P14) |
+| Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | not yet measured on the extracted layout |
+| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.1 ps in the flow's final report before the ECO (P14) |
+| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | not yet signed off |
+| Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | not yet signed off |
+| Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | not yet run |
+
+The goals of the table are in the sign-off configurations (slack at both levels and the top's port register skew) and in the project's scripts (`make cell-breakdown` and `make flat-timing`), so that a run that misses one fails.
+
 ## Status
 
 The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes. The bench passes all nine runs at both levels and measures the fixed latencies in each, the gate-level runs pass at both levels, and the mutant and coverage bars are met.
 
 The partition is signed off. Its rows that end beside an SRAM's halo had stopped short of the nearest M5 strap, which left the cells at a row end 5.3 um of rail from the grid. The partition's ECO now extends those rails over the next strap, and the drop fell from 0.61% to 0.46% against 0.6% (P11). A fresh clone with an empty build folder rebuilt the partition and its sign-off gave the same 154 figures (P12).
 
-The top is signed off. T14 built it from RTL with the committed flow, and T15 to T17 and T19 added the second to fifth rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. The fourth and fifth rounds buffer their hold endpoints before any other repair, while every net still has its extraction. The fifth moves the partitions' clock two buffers later and then removes each hold buffer whose loads keep 8 ps of hold slack without it, 1,318 of them. Sign-off passes all 29 checks with +21.4 ps of setup at SS and +2.2 ps of hold at FF (T19). The hand-off views are built from T19 and P11 and read back (`make handoff handoff-check`).
+The top is signed off. T14 built it from RTL with the flow of release 1.0, and T15 to T17 and T19 added the second to fifth rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. The fourth and fifth rounds buffer their hold endpoints before any other repair, while every net still has its extraction. The fifth moves the partitions' clock two buffers later and then removes each hold buffer whose loads keep 8 ps of hold slack without it, 1,318 of them. Sign-off passes all 29 checks with +21.4 ps of setup at SS and +2.2 ps of hold at FF (T19). The hand-off views are built from T19 and P11 and read back (`make handoff handoff-check`).
 
 Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers and the slew buffers of global route, and both are below the ceilings of the specification's limits. The top's hold buffers, at 2,011, are 36% below T6's 3,162. `signoff/pending` is empty, since nothing that sign-off or the project's scripts judge still fails.
 
@@ -48,7 +65,8 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20), but only T17's database has been rebuilt from a clean clone (R1) | a clean rebuild of both levels with five rounds takes about 8 hours and has not been run, so release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | P14 and T21 are routed with the new flow, and neither is yet signed off | the partition's ECO stopped on DRT-1231 and now routes in sessions of its own, and the top's final report, ECO rounds and sign-off wait for it. Release 1.0 stays at commit `4de57a4` |
+| Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. T17 had 46.4 ps, and the fifth round's route moved the ingress registers' clock arrivals |
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks and the cell breakdown.
@@ -78,9 +96,8 @@ The project needs these tools, all installed on the build machine and used where
 | `make partition-abstract` | the partition's LEF and one Liberty view per corner from the ECO's database, each written in a session of its own |
 | `make top-place` | the top from RTL to placement, against views of the partition taken after its clock tree |
 | `make top-final` | the top's clock tree, routing and final report, against views of the routed partition |
-| `make top-eco` | the first round of the top's closing ECO on its routed database: extraction, repair and placement, then detailed routing in sessions of its own (`flow/sfe/eco*.tcl`) |
-| `make top-eco-second`, `make top-eco-third`, `make top-eco-fourth` | the second, third and fourth rounds, each on the routed and extracted result of the round before |
-| `make top-eco-fifth` | the fifth round, which clocks the partitions two buffers later and removes the hold buffers that are no longer needed before its repair |
+| `make top-eco` | the first round of the top's closing ECO on its routed database: extraction, repair and placement, then detailed routing in sessions of its own (`flow/sfe/eco*.tcl`, `flow/lib/eco_route.tcl`) |
+| `make top-eco-second` | the second round on the routed and extracted result of the first, which removes the hold buffers that are no longer needed and buffers its hold endpoints before any other repair |
 | `make top-stream` | the top's nets renamed apart from its instances and its GDS with the partitions merged in, which sign-off reads |
 | `make top-clock-figures` | insertion delay of the top's registers and the partitions' clock pins at SS and FF |
 | `make cell-breakdown` | each level's cells by class, against the planned counts |
