@@ -26,7 +26,8 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 TOP_STAGE = tclsh flow/lib/stage.tcl
 TOP_STAGES = $(TOP_WORK)/stages
 TOP_SETTINGS = cores=$(TOP_NUM_CORES) dont_use=$(TOP_DONT_USE)
-TOP_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+# the flow library files that the floorplan and placement scripts source
+TOP_LIBRARY = flow/lib/top.tcl flow/lib/scan.tcl
 TOP_EARLY_PARTITION_VIEWS = $(TOP_EARLY_VIEWS)/sfe_partition.lef $(TOP_EARLY_VIEWS)/sfe_partition_slow.lib $(TOP_EARLY_VIEWS)/sfe_partition_fast.lib
 TOP_PARTITION_VIEWS = $(TOP_VIEWS)/sfe_partition.lef $(TOP_VIEWS)/sfe_partition_slow.lib $(TOP_VIEWS)/sfe_partition_fast.lib
 

@@ -41,11 +41,13 @@ proc attach_macro_clocks_from {pin_name net_name} {
     set name [lindex $entry 0]
     set iterm [[$block findInst $name] findITerm $pin_name]
     lassign [$iterm getAvgXY] found x y
+    # the net takes a name of its own, since a net named after its driver loses its parasitics in a SPEF
+    # and stops Yosys reading the netlist
     set buffer_name clock_[string map {. _} $name]
     set buffer [odb::dbInst_create $block $master $buffer_name]
     $buffer setLocation [expr {int($x) - [$master getWidth]}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $buffer_name]
+    set output [odb::dbNet_create $block ${buffer_name}_clk]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     [$buffer findITerm A] connect $root

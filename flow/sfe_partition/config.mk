@@ -65,6 +65,7 @@ export ECO_SPEF = $(RESULTS_DIR)/6_final.spef
 export ECO_DIR = $(PROJECT_DIR)/build/sfe_partition/eco
 export ECO_SDC = $(PARTITION_SDC)
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 6
+# sign-off read P14's hold 4.79 ps where the ECO had repaired to 6 ps, so the ECO keeps 8 ps
+export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_RAIL_ENDS = $(PROJECT_DIR)/flow/sfe_partition/rail_ends.tcl

@@ -40,12 +40,12 @@ Release 1.1 is in progress and not yet signed off. The committed flow now differ
 
 | Figure | Release 1.0 or main | Target | New flow so far |
 |---|---|---|---|
-| Partition hold buffers | 7,617 (P11) | at most 3,000 | 937 after the clock tree step and 1,149 routed, before the ECO (P14) |
+| Partition hold buffers | 7,617 (P11) | at most 3,000 | 937 after the clock tree step, 1,213 after the ECO (P14) |
 | Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 1,554 after the clock tree step and 2,945 routed, before the two ECO rounds (T21) |
-| Partition placed cells | 34,341 (P11) | reported | 27,873 routed, before the ECO (P14) |
+| Partition placed cells | 34,341 (P11) | reported | 27,939 after the ECO (P14) |
 | Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | not yet measured on the extracted layout |
-| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.1 ps in the flow's final report before the ECO (P14) |
-| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | not yet signed off |
+| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.5 ps in sign-off (P14, which fails on other checks) |
+| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +4.79 ps in sign-off, 0.03 ps under its goal (P14) |
 | Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | not yet signed off |
 | Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | not yet run |
 
@@ -65,7 +65,7 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | P14 and T21 are routed with the new flow, and neither is yet signed off | the partition's ECO stopped on DRT-1231 and now routes in sessions of its own, and the top's final report, ECO rounds and sign-off wait for it. Release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | P14's sign-off fails (record P14), and T21 reached detailed routing against P14's views | P14's SRAM clock nets shared their buffers' names, which lost their parasitics and stopped Yosys reading the netlist, and its hold missed release 1.0's +4.823 ps by 0.03 ps. The clock tree step now names the nets apart and the ECO keeps 8 ps of hold margin, which no run has yet checked. Both levels must be rebuilt from the clock tree step before release 1.1 can be built from a clean checkout. Release 1.0 stays at commit `4de57a4` |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. T17 had 46.4 ps, and the fifth round's route moved the ingress registers' clock arrivals |
 
