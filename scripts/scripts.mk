@@ -238,3 +238,26 @@ cell-breakdown-bad:
 	while read -r line; do grep -qF -- "$$line" $(SCRIPTS_WORK)/cell_breakdown_bad.log || { echo "missing: $$line"; exit 1; }; done \
 		< $(CELL_BREAKDOWN_BAD)/expected.txt
 	@echo "cell breakdown failed on the bad database as it should"
+
+# hold buffer power
+# each level's hold buffers at the power of its sign-off run, against the hold buffers of release 1.0
+
+.PHONY: hold-power hold-power-bad
+
+HOLD_POWER = python3 scripts/hold_power.py
+HOLD_POWER_BEFORE := sfe_partition 7617 sfe 2011
+
+hold-power:
+	$(HOLD_POWER) --level sfe_partition $(SCRIPTS_PARTITION_SIGNOFF)/power/instances.tsv $(word 2,$(HOLD_POWER_BEFORE)) \
+		--level sfe $(SCRIPTS_TOP_SIGNOFF)/power/instances.tsv $(word 4,$(HOLD_POWER_BEFORE))
+
+HOLD_POWER_BAD := tests/cases/hold_power_bad
+hold-power-bad:
+	mkdir -p $(SCRIPTS_WORK)
+	$(HOLD_POWER) --level unparsed $(HOLD_POWER_BAD)/unparsed.tsv 10 --level nan $(HOLD_POWER_BAD)/nan.tsv 10 \
+		--level header $(HOLD_POWER_BAD)/header.tsv 10 --level no_hold $(HOLD_POWER_BAD)/no_hold.tsv 10 \
+		--level count $(HOLD_POWER_BAD)/count.tsv many --level missing $(HOLD_POWER_BAD)/missing.tsv 10 \
+		> $(SCRIPTS_WORK)/hold_power_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do grep -qxF -- "$$line" $(SCRIPTS_WORK)/hold_power_bad.log || { echo "missing: $$line"; exit 1; }; done \
+		< $(HOLD_POWER_BAD)/expected.txt
+	@echo "hold buffer power failed on the bad tables as it should"

@@ -55,7 +55,7 @@ own_checks() {
     echo "the four-state check passed without a reset"
     return 1
   fi
-  make scan-flush-bad ir-map-bad slvt-bad cell-breakdown-bad fixed-latency-bad
+  make scan-flush-bad ir-map-bad slvt-bad cell-breakdown-bad hold-power-bad fixed-latency-bad
 }
 
 partition_place() {

@@ -69,7 +69,7 @@ These items are open.
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. T17 had 46.4 ps, and the fifth round's route moved the ingress registers' clock arrivals |
 
-Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks and the cell breakdown.
+Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks, the cell breakdown and the hold buffers' power.
 
 ## RTL freeze
 
@@ -101,6 +101,7 @@ The project needs these tools, all installed on the build machine and used where
 | `make top-stream` | the top's nets renamed apart from its instances and its GDS with the partitions merged in, which sign-off reads |
 | `make top-clock-figures` | insertion delay of the top's registers and the partitions' clock pins at SS and FF |
 | `make cell-breakdown` | each level's cells by class, against the planned counts |
+| `make hold-power` | each level's hold buffers at the power of its sign-off run, and an estimate of what release 1.0's extra buffers drew |
 | `make handoff`, `make handoff-check` | the views for chip integration, built from the final databases and read back |
 | `make -j2 signoff` | both levels from RTL to GDS, the partition's flow beside the top's, then `signoff run --record` at each level, the project's own scripts and the hand-off views |
 
