@@ -80,12 +80,13 @@ def main():
         print("\n".join(failures))
         return 1
 
-    print(f"{'level':<15}{'power mW':>10}{'hold buffers':>14}{'their mW':>10}{'uW each':>9}"
+    print(f"{'level':<15}{'cells mW':>10}{'hold buffers':>14}{'their mW':>10}{'uW each':>9}"
           f"{'before':>8}{'removed mW':>12}")
     for level in levels:
         print(f"{level['level']:<15}{level['total_mw']:>10.2f}{level['hold_buffers']:>14,}"
               f"{level['hold_mw']:>10.3f}{level['mean_uw']:>9.2f}{level['before']:>8,}"
               f"{level['removed_mw']:>12.3f}")
+    print("cells mW is the sum of power/instances.tsv, without the power that sign-off adds for macros")
     print("removed mW is the count removed times the mean power of the hold buffers that remain, an estimate")
     return 0
 
