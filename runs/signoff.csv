@@ -52,15 +52,15 @@ sfe_partition,bench_stalled_port_ingress_rate,1
 sfe_partition,bench_stalled_ring_delivered,51
 sfe_partition,bench_steady_from_ns,1542.77
 sfe_partition,bench_steady_to_ns,3469.94
-sfe_partition,cell_area_um2,5253.39
+sfe_partition,cell_area_um2,4791.57
 sfe_partition,core_area_um2,21006.4
 sfe_partition,die_area_um2,21338.4
 sfe_partition,excepted_endpoints,0
 sfe_partition,exceptions,3
-sfe_partition,hold_slack_ns,0.004823
+sfe_partition,hold_slack_ns,0.006969
 sfe_partition,period_ns,0.941176
-sfe_partition,power_mw,40.6508
-sfe_partition,setup_slack_ns,0.010185
+sfe_partition,power_mw,39.7574
+sfe_partition,setup_slack_ns,0.01042
 sfe_partition,synth_cells,25737
 sfe_partition,timed_endpoints,43031
-sfe_partition,wire_length_um,248037
+sfe_partition,wire_length_um,253556

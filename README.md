@@ -6,7 +6,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
 
-Release 1.1 is in progress and not yet signed off. The committed flow now differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the new flow's figures so far (P14, T21). Each figure names its run in `runs/README.rst`.
+Release 1.1 is in progress and not yet signed off. The committed flow now differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of its release run so far. The partition of that run (P15) passes sign-off and `signoff run --release`, and its top is still in its closing ECO. Each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -40,13 +40,13 @@ Release 1.1 is in progress and not yet signed off. The committed flow now differ
 
 | Figure | Release 1.0 or main | Target | New flow so far |
 |---|---|---|---|
-| Partition hold buffers | 7,617 (P11) | at most 3,000 | 937 after the clock tree step, 1,213 after the ECO (P14) |
+| Partition hold buffers | 7,617 (P11) | at most 3,000 | 1,264, with 399 at scan inputs, none at SRAM inputs and 857 at data inputs (P15, release run) |
 | Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 1,554 after the clock tree step and 2,945 routed, before the two ECO rounds (T21) |
-| Partition placed cells | 34,341 (P11) | reported | 27,939 after the ECO (P14) |
+| Partition placed cells | 34,341 (P11) | reported | 27,990 (P15) |
 | Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | not yet measured on the extracted layout |
-| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.5 ps in sign-off (P14, which fails on other checks) |
-| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +4.79 ps in sign-off, 0.03 ps under its goal (P14) |
-| Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | not yet signed off |
+| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.4 ps (P15, SIGNOFF PASS) |
+| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +7.0 ps (P15) |
+| Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | partition 39.76 mW, its hold buffers 0.31 mW, and about 1.5 mW by estimate for the buffers removed (P15, `make hold-power`) |
 | Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | not yet run |
 
 The goals of the table are in the sign-off configurations (slack at both levels and the top's port register skew) and in the project's scripts (`make cell-breakdown` and `make flat-timing`), so that a run that misses one fails.
