@@ -167,7 +167,7 @@ The partition's clock tree step and the top's partition offset changed for relea
      - Each SRAM's clock runs from the register tree's root through a long wire that the clock tree step estimates and sign-off checks only at clock pins and against the Liberty limits. A slow or crowded branch could break the clock slew limit or move the lead.
      - serious
      - None in the plan. The lead and the slew are read on the routed and extracted partition.
-     - P14's sign-off, whose clocks and electrical checks pass with 37.6 ps of clock slew against 60 ps. The same run found the SRAM clock nets without parasitics, since the step had named them after their buffers, and the nets now take names of their own, which has not yet been run
+     - P14's sign-off, whose clocks and electrical checks pass with 37.6 ps of clock slew against 60 ps. The same run found the SRAM clock nets without parasitics, since the step had named them after their buffers. The nets now take names of their own, and P15's sign-off passes parasitics, clocks and electrical with 37.6 ps of clock slew
    * - 23
      - The lead was first stated before the register tree's root was trimmed, which moves the SRAMs with the ungated registers. The derivation also left out the data path's early derate and the derate on the launching register's clock path.
      - moderate
@@ -182,7 +182,7 @@ The partition's clock tree step and the top's partition offset changed for relea
      - Trimming the register tree's root moves the port registers earlier against the mean arrival, and one that was already early could pass the 5% bound of the port register skew.
      - moderate
      - None in the plan.
-     - the clocks check of P14's sign-off, which passes with a port register skew of 29.2 ps against 47.06 ps
+     - the clocks check of P14's and P15's sign-off, which passes with a port register skew of 29.2 ps against 47.06 ps
    * - 26
      - Within a leaf the restitched chains run from the latest clock arrival to the earliest, so each hop between leaves leaves a leaf at its earliest flip-flop and enters the next at its latest, which is the worst direction for hold.
      - moderate
@@ -197,5 +197,5 @@ The partition's clock tree step and the top's partition offset changed for relea
      - With three ECO rounds fewer, nothing yet shows that the top keeps release 1.0's slack, hold buffer count and flat timing.
      - moderate
      - The goals of release 1.1 are in the sign-off configurations and the project's scripts, so that a run that misses them fails.
-     - T21's sign-off, ``make flat-timing`` and ``make cell-breakdown``, which have not yet run. ``make cell-breakdown-bad`` fails a database with one hold buffer over its goal
+     - T21's sign-off, ``make flat-timing`` and ``make cell-breakdown``, which have not yet run. ``make cell-breakdown-bad`` fails a database with one hold buffer over its goal, and ``make flat-timing-goal-bad`` failed all six modes and corners of P15's and the top's netlists against goals of 1,000 ps
 
