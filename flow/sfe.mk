@@ -94,15 +94,17 @@ top-final: top-route partition-stream
 	$(call top_stage,final,route,$(TOP_FINAL_VARIABLES),$(TOP_FINAL_FILES),clean_finish,do-final)
 
 # eco_route: ECO folder and log name. A route stopped by DRT-1231 starts again with more nets cleared.
+# The first round of release 1.1's release run stopped three times, each time on another untouched flip-flop
+# pin, two of them with no new cell within 3 um, so a round may take up to eight sessions.
 define eco_route
-	for attempt in 1 2 3 4; do \
+	for attempt in 1 2 3 4 5 6 7 8; do \
 		before=$$(cat $(1)/cleared_nets.txt 2>/dev/null | wc -l); \
 		if $(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) NUM_CORES=$(TOP_ECO_CORES) ECO_DIR=$(abspath $(1)) \
 			run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_$$attempt; then \
 			break; \
 		fi; \
 		after=$$(cat $(1)/cleared_nets.txt 2>/dev/null | wc -l); \
-		if [ $$after -le $$before ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+		if [ $$after -le $$before ] || [ $$attempt -eq 8 ]; then exit 1; fi; \
 	done
 endef
 

@@ -87,14 +87,14 @@ partition-eco: partition-final
 		'$(PARTITION_SETTINGS) eco_cores=$(PARTITION_ECO_CORES)' $(PARTITION_ECO_FILES); then \
 		rm -rf $(PARTITION_ECO) && \
 		$(PARTITION_ORFS) NUM_CORES=$(PARTITION_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
-		for attempt in 1 2 3 4; do \
+		for attempt in 1 2 3 4 5 6 7 8; do \
 			before=$$(cat $(PARTITION_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
 			if $(PARTITION_ORFS) NUM_CORES=$(PARTITION_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl \
 				RUN_LOG_NAME_STEM=7_eco_route_$$attempt; then \
 				break; \
 			fi; \
 			after=$$(cat $(PARTITION_ECO)/cleared_nets.txt 2>/dev/null | wc -l); \
-			if [ $$after -le $$before ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+			if [ $$after -le $$before ] || [ $$attempt -eq 8 ]; then exit 1; fi; \
 		done && \
 		$(PARTITION_STAGE) stamp $(PARTITION_WORK)/stages eco; \
 	fi
