@@ -34,7 +34,7 @@ Release 1.1 is in progress and not yet signed off. The committed flow now differ
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P11, `make cell-breakdown` |
 | Top size | about 16,000 cells of its own | 24,355 after synthesis, 36,312 routed, 2,011 of them hold buffers | T19, `make cell-breakdown` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T19 |
-| CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `dd0cdeb` with an empty HOME, the longest chain of steps 724 s (613 s in all on `22d00c6`) | `.ci/run` |
+| CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `d66c4cd` with an empty HOME, run at low priority beside two detailed routes, the longest step 616 s | `.ci/run` |
 
 ## Release 1.1
 
