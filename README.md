@@ -65,7 +65,7 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | The partition of the release run passes sign-off and `--release` (P15). The top's first ECO round stopped three times in its route (T22), and its second round, sign-off, flat timing, the IR map and `--release` have not run | DRT-1231 on a different untouched flip-flop pin in each route session, none of them beside a new cell but one. The route now starts again up to eight times. The release run has to finish the top, or run again from a clean clone of the current commit. Release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | The partition of the release run passes sign-off and `--release` (P15). The top's first ECO round stopped four times in its route (T22), which ended the run, and its second round, sign-off, flat timing, the IR map and `--release` have not run | DRT-1231 on a different untouched flip-flop pin in each route session, none of them beside a new cell but one. The route now starts again up to eight times. The release run has to finish the top, or run again from a clean clone of the current commit. Release 1.0 stays at commit `4de57a4` |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. T17 had 46.4 ps, and the fifth round's route moved the ingress registers' clock arrivals |
 
