@@ -6,7 +6,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
 
-Release 1.1 is in progress and not yet signed off. The committed flow now differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of its release run so far. The release run R2 started from a clean clone of commit `85d036d`. Its partition (P15) passes sign-off and `signoff run --release`. Its top (T22) reached its closing ECO, whose first round's route stopped three times with DRT-1231 on pins that the ECO had not touched, so release 1.1 is not yet marked. Each figure names its run in `runs/README.rst`.
+Release 1.1 is in progress and not yet signed off. The committed flow now differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of its release run so far. The release run R2 started from a clean clone of commit `85d036d`. Its partition (P15) passes sign-off and `signoff run --release`. Its top (T22) reached its closing ECO, whose first round's route stopped four times with DRT-1231 on pins that the ECO had not touched, which ended the run, so release 1.1 is not yet marked. Each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
