@@ -108,7 +108,7 @@ define eco_route
 	done
 endef
 
-TOP_ECO_INPUTS = flow/sfe/eco.tcl flow/lib/eco_route.tcl flow/sfe/net_names.tcl constraints/sfe_func.sdc \
+TOP_ECO_INPUTS = flow/sfe/eco.tcl flow/lib/eco_route.tcl flow/sfe/eco_cleared_nets.txt flow/sfe/net_names.tcl constraints/sfe_func.sdc \
 	$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib
 
 # the closing ECO repairs the routed top against the views that sign-off reads

@@ -78,7 +78,7 @@ partition-final: partition-route
 PARTITION_ECO := $(PARTITION_WORK)/eco
 PARTITION_ECO_CORES ?= 8
 PARTITION_ECO_VARIABLES := ECO_* CORNERS *_LIB_FILES
-PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl flow/lib/eco_route.tcl flow/sfe_partition/rail_ends.tcl constraints/sfe_partition_func.sdc
+PARTITION_ECO_FILES = flow/sfe_partition/eco.tcl flow/lib/eco_route.tcl flow/sfe_partition/eco_cleared_nets.txt flow/sfe_partition/rail_ends.tcl constraints/sfe_partition_func.sdc
 
 # A route stopped by DRT-1231 starts again from the placed database with the named pins' nets cleared.
 # P14's ECO stopped three times on the same flip-flop input, a net that the ECO had not touched.

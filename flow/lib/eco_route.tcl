@@ -17,6 +17,25 @@ if {[file exists $cleared_file]} {
   set cleared [split [string trim [read $channel]] \n]
   close $channel
 }
+
+# nets known to stop this level's route
+# a level's earlier release run found these pins without access point, and the route of the same database
+# stops on them again, so their nets are cleared ahead of each round rather than after a lost session
+set known_file [file join [file dirname [file normalize [info script]]] .. $::env(DESIGN_NAME) eco_cleared_nets.txt]
+if {[file exists $known_file]} {
+  set channel [open $known_file r]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name eq "" || $name in $cleared} {
+      continue
+    }
+    if {[$block findNet $name] eq "NULL"} {
+      puts "eco route: known net $name is not in this database"
+      continue
+    }
+    lappend cleared $name
+  }
+  close $channel
+}
 if {[llength $cleared]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
