@@ -6,7 +6,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
 
-Release 1.1 is in progress and not yet signed off. The committed flow now differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of its release run so far. The release run R2 started from a clean clone of commit `85d036d`. Its partition (P15) passes sign-off and `signoff run --release`. Its top (T22) reached its closing ECO, whose first round's route stopped four times with DRT-1231 on pins that the ECO had not touched, which ended the run, so release 1.1 is not yet marked. Each figure names its run in `runs/README.rst`.
+Release 1.1 is in progress and not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 started from a clean clone of commit `d2c5649` at 03:37 UTC on 2026-12-27. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) went through both rounds of its closing ECO with no lost route session, and holds 3,330 hold buffers against the goal of 2,011, which `make cell-breakdown` fails. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of the release run. Each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Release 1.1 is in progress and not yet signed off. The committed flow now differ
 | Figure | Release 1.0 or main | Target | New flow so far |
 |---|---|---|---|
 | Partition hold buffers | 7,617 (P11) | at most 3,000 | 1,264, with 399 at scan inputs, none at SRAM inputs and 857 at data inputs (P15, release run) |
-| Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 1,554 after the clock tree step and 2,945 routed (T21, T22), and 457 more in the first ECO round, before the second round's recovery (T22) |
+| Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 3,330 after the closing ECO, missed. 1,554 after the clock tree step, 2,945 routed and 3,402 after the first ECO round. The second round removed 132 and added 60 (T23, release run R3) |
 | Partition placed cells | 34,341 (P11) | reported | 27,990 (P15) |
 | Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | not yet measured on the extracted layout |
 | Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.4 ps (P15, SIGNOFF PASS) |
@@ -65,7 +65,8 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | The partition of the release run passes sign-off and `--release` (P15). The top's first ECO round stopped four times in its route (T22), which ended the run, and its second round, sign-off, flat timing, the IR map and `--release` have not run | DRT-1231 on a different untouched flip-flop pin in each route session, none of them beside a new cell but one. The route now starts again up to eight times. The release run has to finish the top, or run again from a clean clone of the current commit. Release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | The release run R3 rebuilt both levels from a clean clone of `d2c5649`. Its partition passes sign-off and `--release` (P16). Its top (T23) finished both ECO rounds, and its sign-off, the project's scripts and `--release` follow | the top's hold buffer goal is missed, 3,330 against 2,011, so `make cell-breakdown` fails and release 1.1 cannot be marked from R3 while the goal stands. Release 1.0 stays at commit `4de57a4` |
+| Top hold buffers | 3,330 against the goal of 2,011, at the mergers, the ingress registers and egress (T23) | the second round's recovery found 2,589 of the buffers still needed for 8 ps of hold slack at one corner, with the partitions' arcs timed 10% early. See `signoff/pending` |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. T17 had 46.4 ps, and the fifth round's route moved the ingress registers' clock arrivals |
 
