@@ -192,10 +192,10 @@ The partition's clock tree step and the top's partition offset changed for relea
      - The top's offset first guarded only the bus inputs and the drain outputs, with 20 ps of hold margin on the paths in, measured before repair on estimated wires and views. Moving the partitions later also costs ``drain_ready``, ``rst_n`` and ``bist_run`` hold and ``bus_credit``, ``bist_done`` and ``bist_fail`` setup, and flat timing read the bus paths about 10 ps below the fast view in T19.
      - serious
      - Every functional pin of the partitions is guarded, through each pin's own slack. The margin stays at 20 ps, since a 30 ps margin took no buffer on T21's first clock tree step and left 2,170 hold buffers there.
-     - ``make flat-timing`` on T21 and P14, which has not yet run
+     - ``make flat-timing`` on T23 and P16, the release run R3, which passes in every mode with +10.4 ps of setup at SS and +2.7 ps of hold at FF. The top's own sign-off of T23 passes ``slack`` and ``clocks`` with +2.7 ps of hold at FF
    * - 28
      - With three ECO rounds fewer, nothing yet shows that the top keeps release 1.0's slack, hold buffer count and flat timing.
      - moderate
      - The goals of release 1.1 are in the sign-off configurations and the project's scripts, so that a run that misses them fails.
-     - T21's sign-off, ``make flat-timing`` and ``make cell-breakdown``, which have not yet run. ``make cell-breakdown-bad`` fails a database with one hold buffer over its goal, and ``make flat-timing-goal-bad`` failed all six modes and corners of P15's and the top's netlists against goals of 1,000 ps
+     - T23's sign-off and own scripts in the release run R3. Sign-off failed the setup goal by 0.19 ps (+21.18 ps against +21.37 ps) and ``make cell-breakdown`` failed the hold buffer goal (3,330 against 2,011), and both stand in ``signoff/pending``. Flat timing passes its goals. ``make cell-breakdown-bad`` fails a database with one hold buffer over its goal, and ``make flat-timing-goal-bad`` failed all six modes and corners of P15's and the top's netlists against goals of 1,000 ps
 
