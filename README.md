@@ -50,7 +50,7 @@ Release 1.1 is not yet marked. The committed flow differs from the one that buil
 | Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +7.0 ps, top +2.7 ps, flat +2.7 ps (P16, T23), met |
 | Hold at SS | flat +16.5 ps (T19) | reported | partition +24.4 ps, top +23.5 ps, flat +23.5 ps (P16, T23) |
 | Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | partition 39.76 mW, top 348.0 mW. The partition's hold buffers draw 0.31 mW and the top's 0.56 mW, and the 6,353 that the partition no longer has drew about 1.5 mW by estimate (P16, T23, `make hold-power`) |
-| Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | 1.90% VDD, 2.33% VSS, both over `partition1` and `partition3` and over `partition6` as before (T23, P16), met |
+| Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | 1.90% VDD over `partition1` and `partition3`, 2.33% VSS over `partition6`, the same tiles as before (T23, P16), met |
 
 The goals of the table are in the sign-off configurations (slack at both levels and the top's port register skew) and in the project's scripts (`make cell-breakdown` and `make flat-timing`), so that a run that misses one fails.
 
