@@ -6,7 +6,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
 
-Release 1.1 is not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 rebuilt both levels from a clean clone of commit `d2c5649` in 6 hours and 49 minutes. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) passes every check of sign-off but the goals, where setup at SS is +21.18 ps against release 1.0's +21.37 ps, so sign-off gave SIGNOFF FAIL and `--release` did not run at the top. Its port register skew at SS is 15.8 ps on `clk` and 17.1 ps on `tck` against the goal of 42 ps, and it holds 3,330 hold buffers against the goal of 2,011. Flat timing, the IR map and every other own script pass on R3's build. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of R3. Each figure names its run in `runs/README.rst`.
+Release 1.1 is not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 rebuilt both levels from a clean clone of commit `d2c5649` in 6 hours and 49 minutes. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) passes every check of sign-off but the goals, where setup at SS is +21.18 ps against release 1.0's +21.37 ps, so sign-off gave SIGNOFF FAIL and `--release` did not run at the top. Its port register skew at SS is 15.8 ps on `clk` and 17.1 ps on `tck` against the goal of 42 ps, and it holds 3,330 hold buffers against the goal of 2,011. Every own script but the cell breakdown passes on R3's build, flat timing, the IR map and the hand-off views' read-back included. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of R3. Each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | R3 rebuilt both levels from a clean clone of `d2c5649`. The partition passes sign-off and `--release` (P16). The top's sign-off fails its setup goal alone (T23), so make stopped before the own scripts, which then passed by hand but for the cell breakdown, and `--release` and the hand-off views did not run at the top | two goals of release 1.1 are missed at the top, both listed in `signoff/pending`. Release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | R3 rebuilt both levels from a clean clone of `d2c5649`. The partition passes sign-off and `--release` (P16). The top's sign-off fails its setup goal alone (T23), so make stopped before the own scripts. They then passed by hand but for the cell breakdown, the hand-off views included, and `--release` did not run at the top | two goals of release 1.1 are missed at the top, both listed in `signoff/pending`. Release 1.0 stays at commit `4de57a4` |
 | Top setup against release 1.0 | +21.18 ps at SS against +21.37 ps (T23) | on `m_axis2_tready` into `egress2`'s clock gate enable, a path that the ECO's own timing put above its worst of +36.2 ps. The cause of the difference was not found |
 | Top hold buffers | 3,330 against the goal of 2,011 (T23) | the second round's recovery found 2,589 of them still needed for 8 ps of hold slack at one corner. The `clk` port registers now lie within 15.8 ps of the mean arrival at SS, where T19's ingress registers stood 47.05 ps from it, and by the constraints' reasoning a port register near the mean needs the most hold delay. Ingress rose from 690 to 1,157 and egress from 159 to 684 |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
