@@ -21,12 +21,12 @@ clean:
 	rm -rf build/*
 
 # every level from RTL to GDS, the sign-off of each, the project's own scripts and the hand-off views
-# the partition's sign-off runs beside the top's flow, so it takes fewer cores
+# the partition's sign-off runs beside the top's detailed routing, so it takes fewer cores at a lower priority
 SIGNOFF_CORES ?= 15
 SIGNOFF_PARTITION_CORES ?= 6
 
 signoff-partition: partition-abstract partition-stream
-	signoff run signoff/sfe_partition.toml --record -j $(SIGNOFF_PARTITION_CORES) --out build/signoff/sfe_partition
+	nice -n 19 signoff run signoff/sfe_partition.toml --record -j $(SIGNOFF_PARTITION_CORES) --out build/signoff/sfe_partition
 
 signoff-top: signoff-partition top-stream
 	signoff run signoff/sfe.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sfe

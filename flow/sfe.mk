@@ -66,7 +66,8 @@ endef
 
 TOP_ECO := $(TOP_WORK)/eco
 TOP_ECO_SECOND := $(TOP_ECO)/second
-TOP_ECO_CORES ?= 8
+# the closing ECO runs alone on the machine, so its router takes all but one core
+TOP_ECO_CORES ?= 14
 TOP_SIGNOFF_VIEWS ?= build/sfe_partition/views
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
@@ -142,9 +143,10 @@ endef
 # changes on an estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby,
 # so the second round buffers its hold endpoints from a fresh timing of the extraction before any other repair. It
 # first removes each hold buffer whose loads keep 8 ps of hold slack at both corners without it, since global
-# routing's repair times hold on estimated wires.
+# routing's repair times hold on estimated wires. Its setup margin of 30 ps lies 8.6 ps above release 1.1's goal,
+# since sign-off picks the port budgets' reference register at each corner alone and the ECO one for both.
 top-eco-second: top-eco
-	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second,ECO_ENDPOINTS_FIRST=1 ECO_HOLD_RECOVERY=8)
+	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second,ECO_ENDPOINTS_FIRST=1 ECO_HOLD_RECOVERY=8 ECO_SETUP_MARGIN=30)
 
 top-stream: top-eco-second partition-stream
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream second $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \

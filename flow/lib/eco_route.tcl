@@ -106,15 +106,16 @@ write_def $output/7_eco.def
 write_verilog $output/7_eco.v -remove_cells [find_physical_only_masters]
 
 # timing on the new extraction
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+# the constraints follow the parasitics, so that at_mean_arrival picks its reference register on them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output/7_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $output/7_eco.spef
 }
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 puts "eco after"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4

@@ -9,12 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# timing on the extracted layout
-# scan_en stays free, as in the flow, so that repair sees the shift paths as well as the functional ones
-set ::clock_tree_built 1
-source $::env(CTS_SDC)
-set_propagated_clock [all_clocks]
-
+# extracted parasitics
 # nets named after their instance lose their parasitics in a SPEF, the clock trunk's among them, which
 # made the ECO read the clock 230 ps early at FF. They are renamed as in the extraction session.
 source $::env(TOP_NET_NAMES)
@@ -22,6 +17,14 @@ puts "eco: [rename_instance_nets $block] nets renamed"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $output/7_eco_source.spef
 }
+
+# timing on the extracted layout
+# The constraints are read after the parasitics, since at_mean_arrival picks its reference register as
+# they are read. Read before them, it picks it on wires without parasitics.
+# scan_en stays free, as in the flow, so that repair sees the shift paths as well as the functional ones.
+set ::clock_tree_built 1
+source $::env(CTS_SDC)
+set_propagated_clock [all_clocks]
 
 # a partition's fast view holds one delay for each arc, and flat timing read its clock to drain_data 9 ps
 # (3.5%) earlier at FF than the view with the 5% derate. The ECO times the partitions' arcs at 10% early, so
