@@ -101,7 +101,7 @@ Second review
    * - 15
      - With one egress port stalled, counter reads to its consumers could wait in the event queue and use up its credits, stopping all 256 consumers.
      - serious
-     - One reply-pending bit per consumer outside the event queue, and reads of a pending consumer share one reply.
+     - One reply-pending bit per consumer outside the event queue, and reads of one consumer share one reply until its count is read.
      - ``+test=stall``, port 0 stalled with counter reads to its consumers
    * - 16
      - Two merger entries could not cover the four registers of the drain handshake, so with backlog only in the north partitions egress gave two copies a cycle.

@@ -151,7 +151,7 @@ At power-up the chip drives the block through these steps.
 #. Each partition then writes zero to its 256 bitmap words and returns its bus credits, at least 290 cycles after the release. Events and configuration packets may be sent as soon as ``s_axis_tready`` rises, and they wait in the top until the credits arrive.
 #. Load the subscription bitmaps with configuration packets. No consumer receives copies until its bitmap bits are set.
 
-An event sent as soon as the ingress takes beats after the release of ``rst_n`` delivers its first copy 322 cycles after the release (``+test=reset``, figure ``reset_first_copy_cycles``).
+An event sent first after the release reaches no consumer, since every bitmap word is then zero. With a bitmap write and then events on its word waiting at the port from power-up, the first copy is transferred on the 322nd rising edge of ``clk`` after the last edge at which ``rst_n`` is low (``+test=reset``, figure ``reset_first_copy_cycles``).
 
 Power
 -----
@@ -204,7 +204,7 @@ A chain can invert between stages, because the kit's scan flip-flop has only an 
 Test access port
 ----------------
 
-The test access port follows IEEE 1149.1 and is described in *Interface*, section *Test access port*. ``tdo`` changes on the falling edge of ``tck``. The block has no output enable for ``tdo``, so a chip that chains this port with other TAPs must select or gate it outside the block. The IDCODE is ``0x15FE0001``, with a manufacturer field of zero, and a chip that needs its own manufacturer code changes it in the TAP's RTL.
+The test access port has the IEEE 1149.1 TAP controller but no boundary-scan register, and is described in *Interface*, section *Test access port*. ``tdo`` changes on the falling edge of ``tck``. The block has no output enable for ``tdo``, so a chip that chains this port with other TAPs must select or gate it outside the block. The IDCODE is ``0x15FE0001``, with a manufacturer field of zero, and a chip that needs its own manufacturer code changes it in the TAP's RTL.
 
 A BIST run is driven from the port as follows.
 
@@ -254,7 +254,8 @@ event queue depth (``QUEUE_DEPTH``)                12                           
 merger entries per partition                       4                                 4, for a loop of 4 cycles
 partition output queue                             covers the read pipeline          5 entries, for a loop of 5 cycles
 egress stages, ports 0 to 3                        one where a wire needs it         3, 2, 1 and 0
-egress output buffer depth, ports 0 to 3           at least its credit loop          8, 6, 4 and 2, each equal to its loop
+egress output buffer depth, ports 0 to 3           at least its credit loop          8, 6, 4 and 2, each equal to its loop,
+                                                                                     then a skid register and the port register
 ingress buffer                                     covers the ready register         3 entries
 reset distribution delay to column k               a few cycles                      k + 2 cycles after the top's reset register
 longest loop across the partition boundary         less than 32 cycles with the      about 17 cycles

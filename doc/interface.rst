@@ -67,43 +67,43 @@ bitmap write, all          command, data (tlast)   the data beat is written to b
 counter read               command (tlast)         one reply with the consumer's drop count, on its egress port
 =========================  ======================  =========================================================
 
-A packet whose opcode is not 1, 2 or 3, or whose length differs from the table, is consumed and dropped without effect. A command beat that arrives while a packet is still open (no ``tlast`` seen yet) ends the open packet, which is dropped, and starts a new one. An event that arrives while a packet is open also ends it, and the packet is dropped while the event is taken.
+A packet whose opcode is not 1, 2 or 3, or whose length differs from the table, is consumed and dropped without effect. A command beat that arrives while a packet is still open (no ``tlast`` seen yet) ends the open packet, which is dropped, and starts a new one. An event that arrives while a packet is open also ends it, and the packet is dropped while the event is taken. A data beat with no packet open is discarded.
 
 Bitmap word ``w`` of a partition holds instruments ``4w`` to ``4w+3``. Instrument ``i``'s 32-bit bitmap is ``word[32*(i mod 4) +: 32]``, and bit ``j`` of it subscribes consumer ``32p + j`` of that partition.
 
 Replies
 -------
 
-A counter reply leaves on egress port ``c / 64`` for consumer ``c``, with ``tuser[8]`` set, ``tuser[7:0] = c``, ``tdata[31:0]`` the consumer's drop count and ``tdata[127:32]`` zero. The count includes every drop of an event accepted ahead of the read. It may also include drops of events accepted after the read. Reads of a consumer whose reply is still pending share that reply, so two reads can give one reply. The drop counters are 32 bits wide, wrap, and are cleared only by a core reset or by leaving BIST.
+A counter reply leaves on egress port ``c / 64`` for consumer ``c``, with ``tuser[8]`` set, ``tuser[7:0] = c``, ``tdata[31:0]`` the consumer's drop count and ``tdata[127:32]`` zero. The count includes every drop of an event accepted ahead of the read. It may also include drops of events accepted after the read. Reads of one consumer share one reply until the count for that reply is read, so two reads can give one reply. A read after that gets a reply of its own, even before the first reply leaves. The drop counters are 32 bits wide, wrap, and are cleared only by a core reset or by leaving BIST.
 
 Drops
 -----
 
-Each consumer's ring holds 32 copies. A copy is dropped only when its consumer's ring holds 32 copies that have not started to drain, and every drop adds one to that consumer's drop counter. A consumer whose egress port is stalled keeps its ring full and loses only its own copies. Other consumers, on that port and elsewhere, are not slowed by it beyond the bus bandwidth that each event takes.
+Each consumer's ring holds 32 copies. A copy is dropped only when its consumer's ring holds 32 copies that have not started to drain, and every drop adds one to that consumer's drop counter. A consumer whose copies arrive faster than its port takes them, for example because the port is stalled, keeps its ring full and loses only its own copies. Consumers on other ports are not slowed by it beyond the bus bandwidth that each event takes, and those on its port share the port with it round-robin.
 
 Throughput
 ----------
 
-A partition writes up to four copies per cycle, one per ring bank. With the drain reading, an event of 32 copies spread evenly over the banks takes 8 cycles of the replication stage, and one whose copies all fall in one bank takes 32. Each egress port delivers one copy or reply per cycle while its ``tready`` is high and either partition of its pair has data, so the engine delivers four copies per cycle.
+A partition writes up to four copies per cycle, one per ring bank. With the drain reading, an event of 32 copies spread evenly over the banks takes 8 cycles of the replication stage, and one whose copies all fall in one bank takes 32. Each egress port delivers one copy or reply per cycle while its ``tready`` is high and either partition of its pair has one ready to send. A partition's drain waits while copies are written to every bank that it could read, at most 255 cycles, so the engine delivers four copies per cycle in the steady state.
 
 Requests that meet
 ------------------
 
-=============================================================  ==========================================================================
-Case                                                           Outcome
-=============================================================  ==========================================================================
-bitmap write and events in flight on one word                  bus order: events accepted before the write use the old word, later ones the new word
-bitmap write to one partition while an event is in flight      as above, per partition, since every partition keeps bus order
-counter read and an increment of that counter in one cycle     the increment is counted if its event was accepted ahead of the read, else either outcome
-two reads of one consumer before its reply leaves              one reply
-drain read and a copy's write on one bank in one cycle         never happens: the write takes the bank, and the drain picks another ring or waits
-two copies for one bank in one cycle                           one is written, the other waits a cycle, order per consumer kept
-reply and copy on one egress port                              either order; replies are placed between copies
-north and south partition on one egress port                   round-robin between them, each with at least half the port when both have data
-BIST and traffic                                               ingress stalls and egress stops while BIST runs, and traffic resumes only after the bitmap clear that follows
-core reset and a configuration packet                          the open packet is lost, and beats without the command mark are discarded until a command beat or event arrives
-test reset during BIST                                         BIST stops, and the core leaves BIST through the bitmap clear
-=============================================================  ==========================================================================
+================================================================  ===============================================================================================================
+Case                                                              Outcome
+================================================================  ===============================================================================================================
+bitmap write and events in flight on one word                     bus order: events accepted before the write use the old word, later ones the new word
+bitmap write to one partition while an event is in flight         as above, per partition, since every partition keeps bus order
+counter read and an increment of that counter in one cycle        the increment is counted if its event was accepted ahead of the read, else either outcome
+two reads of one consumer before the count for its reply is read  one reply. A read after that gets a reply of its own, even before the first reply leaves
+drain read and a copy's write on one bank in one cycle            never happens: the write takes the bank, and the drain picks another ring or waits
+two copies for one bank in one cycle                              one is written, the other waits a cycle, order per consumer kept
+reply and copy on one egress port                                 either order; replies are placed between copies
+north and south partition on one egress port                      round-robin between them, each with at least half the port when both have data
+BIST and traffic                                                  ingress stalls and egress stops while BIST runs, and traffic resumes only after the bitmap clear that follows
+core reset and a configuration packet                             the open packet is lost, and beats without the command mark are discarded until a command beat or event arrives
+test reset during BIST                                            BIST stops, and the core leaves BIST through the bitmap clear
+================================================================  ===============================================================================================================
 
 Resets
 ------
@@ -117,13 +117,13 @@ A core reset while ``run`` is set aborts BIST and restarts it once the reset end
 Test access port
 ----------------
 
-The port follows IEEE 1149.1 with a 4-bit instruction register, which captures ``0001``.
+The port has the IEEE 1149.1 TAP controller, with a 4-bit instruction register that captures ``0001``. It has no boundary-scan register, so SAMPLE, PRELOAD and EXTEST are not provided, and their codes select the bypass register like every code that the table does not list.
 
 =================  ===========  =====  ======================================================================
 Instruction        Code         Bits   Data register
 =================  ===========  =====  ======================================================================
 IDCODE             ``0001``     32     ``0x15FE0001`` (version 1, part ``0x5FE0``)
-BIST_CONTROL       ``0010``     1      bit 0 ``run``; BIST runs while it is set
+BIST_CONTROL       ``0010``     1      bit 0 ``run``, BIST runs while it is set, Capture-DR loads ``run``
 BIST_STATUS        ``0011``     16     ``[15:8]`` done, ``[7:0]`` fail, one bit per partition, read only
 BYPASS             ``1111``     1      bypass
 other              any          1      bypass
@@ -134,29 +134,29 @@ BIST starts when ``run`` is set, and the core stays in BIST until ``run`` is cle
 Partition ports
 ---------------
 
-=======================  =========  =====  ===============================================================
-Port                     Direction  Width  Description
-=======================  =========  =====  ===============================================================
-``clk``                  in         1      core clock
-``rst_n``                in         1      synchronous reset, active low, from a register in the top
-``bus_valid``            in         1      bus item valid
-``bus_kind``             in         2      0 event, 1 bitmap write, 2 counter read
-``bus_index``            in         10     instrument, bitmap word (``[7:0]``) or consumer (``[4:0]``)
-``bus_data``             in         128    payload or bitmap word
-``bus_credit``           out        1      one pulse for each event queue entry freed
-``drain_valid``          out        1      copy or reply valid
-``drain_reply``          out        1      the item is a counter reply
-``drain_consumer``       out        5      local consumer
-``drain_data``           out        128    payload, or the count in ``[31:0]`` with zeros above
-``drain_ready``          in         1      one pulse for each merger entry freed
-``bist_run``             in         1      BIST run, synchronized in the top
-``bist_done``            out        1      BIST done
-``bist_fail``            out        1      BIST fail, valid with done
-``test_mode``            in         1      scan mode
-``scan_en``              in         1      scan shift enable
-``scan_in``              in         4      scan chain inputs
-``scan_out``             out        4      scan chain outputs
-=======================  =========  =====  ===============================================================
+==================  =========  =====  ===============================================================================================================
+Port                Direction  Width  Description
+==================  =========  =====  ===============================================================================================================
+``clk``             in         1      core clock
+``rst_n``           in         1      synchronous reset, active low, from a register in the top
+``bus_valid``       in         1      bus item valid
+``bus_kind``        in         2      0 event, 1 bitmap write, 2 counter read
+``bus_index``       in         10     instrument, bitmap word (``[7:0]``) or consumer (``[4:0]``), bits that the item's kind does not use are ignored
+``bus_data``        in         128    payload or bitmap word, bits that the item's kind does not use are ignored
+``bus_credit``      out        1      one pulse for each event queue entry freed
+``drain_valid``     out        1      copy or reply valid
+``drain_reply``     out        1      the item is a counter reply
+``drain_consumer``  out        5      local consumer
+``drain_data``      out        128    payload, or the count in ``[31:0]`` with zeros above
+``drain_ready``     in         1      one pulse for each merger entry freed
+``bist_run``        in         1      BIST run, synchronized in the top
+``bist_done``       out        1      BIST done
+``bist_fail``       out        1      BIST fail, valid with done
+``test_mode``       in         1      scan mode
+``scan_en``         in         1      scan shift enable
+``scan_in``         in         4      scan chain inputs
+``scan_out``        out        4      scan chain outputs
+==================  =========  =====  ===============================================================================================================
 
 Every partition port is registered inside the partition, with no logic between a pin and its first or last flip-flop.
 

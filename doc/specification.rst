@@ -88,7 +88,7 @@ Partition ``2k`` (north) and ``2k+1`` (south) form column ``k``, counted from th
 
 The drain handshake is a credit loop. The merger holds four entries for each partition and sends one ``drain_ready`` pulse, from a flip-flop, for each entry it frees. The partition starts with four credits and sends only while it holds one. From an entry being freed to the copy that refills it there are four registers: the top's ready register, the partition's input register, the partition's output register and the merger entry. Four entries cover that loop, so a partition can drain one copy each cycle even when the other partition of its column is idle.
 
-Each egress pipeline runs east along the spine to an output buffer at the east edge, which drives every ``m_axisK`` output from a flip-flop and registers ``m_axisK_tready``. The buffer returns credits to its merger and is at least as deep as that loop, so a port delivers one beat per cycle while its ``tready`` is high. The egress stage count and the output buffer depth are given in the integration notes, section *Loop depths and stage counts*.
+Each egress pipeline runs east along the spine to an output buffer at the east edge, which drives every ``m_axisK`` output from a flip-flop and registers ``m_axisK_tready``. The buffer returns credits to its merger and is at least as deep as that loop, so the loop never holds back a port whose ``tready`` is high. The egress stage count and the output buffer depth are given in the integration notes, section *Loop depths and stage counts*.
 
 Partition
 ---------
@@ -112,7 +112,7 @@ Each item passes through the event queue, in bus order. A bitmap write enters it
 Replication
 ~~~~~~~~~~~
 
-The partition has LANES replication lanes, four as planned. The window holds the current and the next event, each with a 32-bit pending bitmap. In one cycle the pick-and-clear loop takes up to LANES copies, each into a different bank, first from the current event and then from the next event for banks still free. A consumer's copy of the next event waits until its copy of the current event has been written or dropped, so each ring holds events in arrival order. A pending consumer whose ring is full is dropped in the same cycle without taking a lane, and its drop counter counts it. Among the consumers of one event that want one bank, the lowest consumer number wins. A fixed order is enough, because the window does not advance until every pending bit of its current event has cleared.
+The partition has LANES replication lanes, four as planned. The window holds the current and the next event, each with a 32-bit pending bitmap. In one cycle the pick-and-clear loop takes up to LANES copies, each into a different bank, first from the current event and then from the next event for banks still free. A consumer's copy of the next event waits until its copy of the current event has been written or dropped, so each ring holds events in arrival order. A pending consumer whose ring is full is dropped in the same cycle without taking a lane, and its drop counter counts it. Among the consumers of one event that want one bank, the lowest consumer number wins. A fixed order is enough, because the window does not advance until every pending bit of its current event has cleared. The next slot takes the queue head as soon as its own event has no pending bits, while the current event may still be writing.
 
 The loop's state is the pending bits, the ring tails, the full flags and the bank of each ring's next slot, and it is updated each cycle. Nothing else lies inside the loop, and in particular it has no input from the drain. Events with an empty bitmap and bitmap writes leave the queue without taking a window slot.
 
@@ -133,7 +133,7 @@ The drain issues a read only while the output queue has room for it and for the 
 Counter reads and replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition keeps one reply-pending bit per consumer, outside the event queue. A counter read leaves the queue only when both window slots are empty, so every drop of an event accepted ahead of it has been counted. It then sets its consumer's reply-pending bit and returns its credit. A read of a consumer whose bit is already set shares the pending reply. When the output queue has room, the drain reads the counter of a pending consumer, places the reply between copies and clears the bit. Replies are chosen at most every other cycle, so the arbiter's choice depends on registers only. A read that leaves the queue in the cycle its consumer's pending reply is chosen gets a reply of its own.
+The partition keeps one reply-pending bit per consumer, outside the event queue. A counter read leaves the queue only when both window slots are empty, so every drop of an event accepted ahead of it has been counted. It then sets its consumer's reply-pending bit and returns its credit. A read of a consumer whose bit is already set shares the pending reply. When the output queue has room, the drain reads the counter of a pending consumer, places the reply between copies and clears the bit. Replies are chosen at most every other cycle, so the arbiter's choice depends on registers only. The count is read at that choice, five cycles before the reply is sent, so a read that leaves the queue once its consumer's pending reply has been chosen gets a reply of its own.
 
 Because a read never waits in the event queue for egress, a stalled egress port holds no bus credits. It costs only its own consumers' copies, which are dropped once their rings are full, and the other ports and the ingress keep running.
 
@@ -228,7 +228,7 @@ A partition writes up to LANES copies per cycle, each into a different bank. Wit
 
 The drain waits only in a cycle in which the writes take the head bank of every ring that it could read. While all four banks are written it always waits. No head moves while it waits, so the head bank of a waiting ring is written in each cycle of the wait. That bank has 256 words, 8 for each of the 32 rings, and one of them holds the waiting head, so a wait ends within 255 cycles, at the latest when the rings' words in that bank are all full. With three lanes at least one bank is free in each cycle. A wait for room in the output queue or for a merger credit is flow control and is not counted here.
 
-Each egress port delivers one copy or reply per cycle while its ``tready`` is high and either partition of its column has data, which is four copies per cycle for the engine. In the steady state of the power virus every ring is full, and each partition writes half a copy per cycle, as fast as its share of the port frees slots.
+The egress rate is given in *Interface*, section *Throughput*. In the steady state of the power virus every ring is full, and each partition writes half a copy per cycle, as fast as its share of the port frees slots.
 
 From the partition's input port to the first bank write takes 7 cycles without contention, one for each step of the pipeline. The partition's stage counts as built are given in the integration notes, section *Loop depths and stage counts*.
 
@@ -351,7 +351,7 @@ Test
 
 Full scan covers every core register. Each partition has four chains and the top has four of its own, each on its own pair of top ports, 36 chains in all. The chains of a level are stitched by location after placement, balanced within 10%, and end on no synchronizer's first stage. The partition's chains are stitched again once its clock tree is built, one clock leaf after another (see `Clock arrival in the partition`_). Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``sfe_clock_gate``, with their test enable on ``scan_en``, which opens each gate while the chains shift. With the planned 6,500 registers a partition's chains are near 1,600 flip-flops each, which shift in about 16 us at 100 MHz.
 
-The test access port is an IEEE 1149.1 controller with BYPASS, IDCODE, a BIST control register and a BIST status register. BIST starts when the control register's ``run`` bit is set and runs at speed on ``clk`` in all partitions at once. While it runs the core datapath of the top and of the partitions is held in reset, with the BIST engines and their status excepted, so ``s_axis_tready`` and every egress ``tvalid`` are low and the SRAM contents it destroys are never read as traffic. Clearing ``run`` ends BIST with the bitmap clear, as after a core reset.
+The test access port is an IEEE 1149.1 controller with BYPASS, IDCODE, a BIST control register and a BIST status register, and no boundary-scan register. BIST starts when the control register's ``run`` bit is set and runs at speed on ``clk`` in all partitions at once. While it runs the core datapath of the top and of the partitions is held in reset, with the BIST engines and their status excepted, so ``s_axis_tready`` and every egress ``tvalid`` are low and the SRAM contents it destroys are never read as traffic. Clearing ``run`` ends BIST with the bitmap clear, as after a core reset.
 
 The ``run`` bit crosses to ``clk`` through ``sfe_synchronizer`` as a level. Done and fail cross back to ``tck`` as one word. The 16-bit word is registered in ``clk``, only the AND of the eight done bits is synchronized, and the TAP captures the word once that is high. Fail can then not be read without its done.
 
