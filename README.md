@@ -69,7 +69,7 @@ These items are open.
 | Item | Figure | Cause |
 |---|---|---|
 | Release 1.1 | R3 rebuilt both levels from a clean clone of `d2c5649`. The partition passes sign-off and `--release` (P16). The top's sign-off fails its setup goal alone (T23), so make stopped before the own scripts. They then passed by hand but for the cell breakdown, the hand-off views included, and `--release` did not run at the top | two goals of release 1.1 are missed at the top, both listed in `signoff/pending`. Release 1.0 stays at commit `4de57a4` |
-| Top setup against release 1.0 | +21.18 ps at SS against +21.37 ps (T23) | on `m_axis2_tready` into `egress2`'s clock gate enable, a path that the ECO's own timing put above its worst of +36.2 ps. The cause of the difference was not found |
+| Top setup against release 1.0 | +21.18 ps at SS against +21.37 ps (T23) | on `m_axis2_tready` into `egress2`'s clock gate enable, a path that the ECO's own timing put above its worst of +36.2 ps. The ECO read its constraints before its extraction, so it picked the port budgets' reference register on wires without parasitics, which is the likely cause. The committed ECO reads them after the extraction and repairs setup to 30 ps in its second round, and has not yet been built through |
 | Top hold buffers | 3,330 against the goal of 2,011 (T23) | the second round's recovery found 2,589 of them still needed for 8 ps of hold slack at one corner. The `clk` port registers now lie within 15.8 ps of the mean arrival at SS, where T19's ingress registers stood 47.05 ps from it, and by the constraints' reasoning a port register near the mean needs the most hold delay. Ingress rose from 690 to 1,157 and egress from 159 to 684 |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. The committed flow gives 15.8 ps (T23), which is not yet signed off |
