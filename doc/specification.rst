@@ -219,7 +219,7 @@ several kinds          563             0
 not traced             0               0
 =====================  ==============  =======
 
-In the partition, 3,705 hold buffers feed scan inputs alone. A shift path runs from one flip-flop's output straight to its neighbour's scan input with no logic on it, so the clock skew between the two, the 8 ps hold uncertainty and the derates all fall on the wire. Another 2,056 feed SRAM inputs, which the BIST mux alone cannot hold for the SRAM's 50 ps hold time. By unit, 675 end at the port registers in the partition's top module, mostly at the data inputs of the 128 bits of ``bus_data_q``, whose budgets count from the mean clock arrival. At the top, hold buffers end mostly at the mergers (1,127), which take the partitions' drain outputs, and at the ingress registers (690), which take the ingress ports. The closing ECO times the partitions' arcs 10% early to cover the gap between their fast view and the flat netlist, which adds buffers at the mergers, and the ingress input delays count from the mean arrival, with derates on both clock paths and no common part between them. The egress (159) and the bus stages (25) take most of the rest (T19). Before the fifth round, the mergers had 2,070 and the ingress 1,049 (T17). The partition's clock tree step for release 1.1 (see `Clock arrival in the partition`_) removes most of the partition's causes. P14 holds 1,149 hold buffers after routing and before its ECO, 287 at scan inputs, none at SRAM inputs and 854 at data inputs, of which 518 are in the partition's top module, and 27,873 cells against P11's 34,341. In release 1.1's release run R3 the partition (P16) holds 1,264 hold buffers, 399 at scan inputs, none at SRAM inputs and 857 at data inputs, and 27,990 cells. The top (T23) holds 3,330, at the mergers (1,442), the ingress registers (1,157) and egress (684), and 36,580 cells of its own. *Physical design of the top*, section *Clock distribution*, reasons that its port registers, which now lie nearer the mean arrival, account for much of the rise at the ingress and egress.
+In the partition, 3,705 hold buffers feed scan inputs alone. A shift path runs from one flip-flop's output straight to its neighbour's scan input with no logic on it, so the clock skew between the two, the 8 ps hold uncertainty and the derates all fall on the wire. Another 2,056 feed SRAM inputs, which the BIST mux alone cannot hold for the SRAM's 50 ps hold time. By unit, 675 end at the port registers in the partition's top module, mostly at the data inputs of the 128 bits of ``bus_data_q``, whose budgets count from the mean clock arrival. At the top, hold buffers end mostly at the mergers (1,127), which take the partitions' drain outputs, and at the ingress registers (690), which take the ingress ports. The closing ECO times the partitions' arcs 10% early to cover the gap between their fast view and the flat netlist, which adds buffers at the mergers, and the ingress input delays count from the mean arrival, with derates on both clock paths and no common part between them. The egress (159) and the bus stages (25) take most of the rest (T19). Before the fifth round, the mergers had 2,070 and the ingress 1,049 (T17). The partition's clock tree step for release 1.1 (see `Clock arrival in the partition`_) removes most of the partition's causes. P14 holds 1,149 hold buffers after routing and before its ECO, 287 at scan inputs, none at SRAM inputs and 854 at data inputs, of which 518 are in the partition's top module, and 27,873 cells against P11's 34,341. In release 1.1's release run R3 the partition (P16) holds 1,264 hold buffers, 399 at scan inputs, none at SRAM inputs and 857 at data inputs, and 27,990 cells. The top (T23) holds 3,330, at the mergers (1,442), the ingress registers (1,157) and egress (684), and 36,580 cells of its own. In the release run R4 the partition (P17) equals P16, and the top (T24) holds 3,195, at the mergers (1,442), the ingress registers (1,031) and egress (677), and 36,445 cells of its own. *Physical design of the top*, section *Clock distribution*, reasons that its port registers, which now lie nearer the mean arrival, account for much of the rise at the ingress and egress.
 
 Throughput and latency
 ----------------------
