@@ -6,7 +6,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
 
-Release 1.1 is not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 rebuilt both levels from a clean clone of commit `d2c5649` in 6 hours and 49 minutes. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) passes every check of sign-off but the goals, where setup at SS is +21.18 ps against release 1.0's +21.37 ps, so sign-off gave SIGNOFF FAIL and `--release` did not run at the top. Its port register skew at SS is 15.8 ps on `clk` and 17.1 ps on `tck` against the goal of 42 ps, and it holds 3,330 hold buffers against the goal of 2,011. Every own script but the cell breakdown passes on R3's build, flat timing, the IR map and the hand-off views' read-back included. The release run R4 rebuilt both levels from a clean clone of commit `1549257`, whose closing ECO reads its extraction before its constraints and repairs setup to 30 ps in its second round. Its partition (P17) equals P16 and passes sign-off and `--release`. Its top (T24) passed every check of sign-off but the goals, with +27.7 ps of setup at SS and +2.4 ps of hold at FF, and the goals failed only on the pending row of the setup goal, which no longer had a miss under it. With the row removed, sign-off of the same build gave SIGNOFF PASS with 29 checks. Flat timing misses hold by 0.4 ps in shift mode at FF, on a scan input of partition1, and the top holds 3,195 hold buffers against the goal of 2,011. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of R4. Each figure names its run in `runs/README.rst`.
+Release 1.1 is not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 rebuilt both levels from a clean clone of commit `d2c5649` in 6 hours and 49 minutes. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) passes every check of sign-off but the goals, where setup at SS is +21.18 ps against release 1.0's +21.37 ps, so sign-off gave SIGNOFF FAIL and `--release` did not run at the top. Its port register skew at SS is 15.8 ps on `clk` and 17.1 ps on `tck` against the goal of 42 ps, and it holds 3,330 hold buffers against the goal of 2,011. Every own script but the cell breakdown passes on R3's build, flat timing, the IR map and the hand-off views' read-back included. The release run R4 rebuilt both levels from a clean clone of commit `1549257`, whose closing ECO reads its extraction before its constraints and repairs setup to 30 ps in its second round. Its partition (P17) equals P16 and passes sign-off and `--release`. Its top (T24) passed every check of sign-off but the goals, with +27.7 ps of setup at SS and +2.4 ps of hold at FF, and the goals failed only on the pending row of the setup goal, which no longer had a miss under it. With the row removed, sign-off of the same build gave SIGNOFF PASS with 29 checks, and `signoff run --release` passed with 30. Flat timing misses hold by 0.4 ps in shift mode at FF, on a scan input of partition1, and the top holds 3,195 hold buffers against the goal of 2,011. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of R4. Each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | R4 rebuilt both levels from a clean clone of `1549257`. The partition passes sign-off and `--release` (P17). The top passes sign-off, once the stale pending row of its met setup goal is removed (T24). Flat timing and the cell breakdown fail, the hand-off views were not built from R4, and `--release` has not run at the top | two goals of release 1.1 are missed, both listed in `signoff/pending`. Release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | R4 rebuilt both levels from a clean clone of `1549257`. The partition passes sign-off and `--release` (P17). The top passes sign-off, once the stale pending row of its met setup goal is removed (T24). `signoff run --release` passes at the top as well, and the hand-off views are built from P17 and T24 and read back. Flat timing and the cell breakdown fail | two goals of release 1.1 are missed, both listed in `signoff/pending`. Release 1.0 stays at commit `4de57a4` |
 | Flat hold at FF | -0.4 ps in shift mode, from `scan_in[8]` into partition1's first scan flip-flop, against +2.2 ps (T24) | sign-off times the path by the partition's fast view, at least +2.36 ps. The ECO times the partitions' delays 10% early, which does not reach a view's hold check at a partition input, so its recovery can remove a buffer that flat timing still needs there. The second round removed `hold15782` on this path |
 | Top hold buffers | 3,195 against the goal of 2,011 (T24) | the second round's recovery removed 266 of the 3,402 and kept 2,521 for 8 ps of hold slack at one corner. The `clk` port registers lie within 14.9 ps of the mean arrival at SS, where T19's ingress registers stood 47.05 ps from it, and by the constraints' reasoning a port register near the mean needs the most hold delay. The ingress holds 1,031 against T19's 690 and egress 677 against 159 |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
