@@ -151,7 +151,7 @@ At power-up the chip drives the block through these steps.
 #. Each partition then writes zero to its 256 bitmap words and returns its bus credits, at least 290 cycles after the release. Events and configuration packets may be sent as soon as ``s_axis_tready`` rises, and they wait in the top until the credits arrive.
 #. Load the subscription bitmaps with configuration packets. No consumer receives copies until its bitmap bits are set.
 
-An event sent first after the release reaches no consumer, since every bitmap word is then zero. With a bitmap write and then events on its word waiting at the port from power-up, the first copy is transferred on the 322nd rising edge of ``clk`` after the last edge at which ``rst_n`` is low (``+test=reset``, figure ``reset_first_copy_cycles``).
+An event sent first after the release reaches no consumer, since every bitmap word is then zero. With a bitmap write and then events on its word waiting at the port from power-up, the first copy is transferred on the 321st or 322nd rising edge of ``clk`` after the last edge at which ``rst_n`` is low when the first event has one subscriber. It comes later while a partition writes an event's copies to every bank that its drain could read (*Interface*, *Throughput*), for example on the 328th edge for 32 subscribers in every partition, and 8 edges more for each further such event waiting behind it. In ``+test=reset`` the bitmap write sets about one bit in eight of a word of partition 2 and eight events on that word follow it, and figure ``reset_first_copy_cycles`` gives the 322nd edge.
 
 Power
 -----
