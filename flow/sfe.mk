@@ -142,11 +142,13 @@ endef
 # The second round repairs the routed and extracted result of the first. A round's repair times a net that it
 # changes on an estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby,
 # so the second round buffers its hold endpoints from a fresh timing of the extraction before any other repair. It
-# first removes each hold buffer whose loads keep 8 ps of hold slack at both corners without it, since global
-# routing's repair times hold on estimated wires. Its setup margin of 30 ps lies 8.6 ps above release 1.1's goal,
-# since sign-off picks the port budgets' reference register at each corner alone and the ECO one for both.
+# first removes each hold buffer whose loads keep 7.5 ps of hold slack at both corners without it, since global
+# routing's repair times hold on estimated wires. The loads that the recovery left at 8 ps or more in the release
+# run R4 read 3.76 ps or more at sign-off, so 7.5 ps leaves them above release 1.1's hold goal of 2.15 ps.
+# Its setup margin of 30 ps lies 8.6 ps above release 1.1's goal, since sign-off picks the port budgets'
+# reference register at each corner alone and the ECO one for both.
 top-eco-second: top-eco
-	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second,ECO_ENDPOINTS_FIRST=1 ECO_HOLD_RECOVERY=8 ECO_SETUP_MARGIN=30)
+	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second,ECO_ENDPOINTS_FIRST=1 ECO_HOLD_RECOVERY=7.5 ECO_SETUP_MARGIN=30)
 
 top-stream: top-eco-second partition-stream
 	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream second $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \

@@ -88,3 +88,6 @@ export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# Flat timing read the hold checks at the partitions' inputs up to 13.6 ps tighter than the fast view at FF in
+# the release run R4, at partition1's scan_in[0] in shift mode, and the ECO keeps 15 ps more at every one.
+export ECO_PARTITION_HOLD_MARGIN = 15
