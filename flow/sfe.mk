@@ -70,7 +70,7 @@ TOP_ECO_SECOND := $(TOP_ECO)/second
 TOP_ECO_CORES ?= 14
 TOP_SIGNOFF_VIEWS ?= build/sfe_partition/views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-second top-hold-swap top-stream top-clock-figures top-report top-bumps top-check top-check-faults top-picture top-picture-routed
 
 top-synth: partition-early-abstract
 	$(call top_stage,synth,,$(TOP_SYNTH_VARIABLES),$(TOP_SYNTH_FILES),clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,do-yosys-canonicalize do-yosys do-1_synth)
@@ -109,7 +109,7 @@ define eco_route
 	done
 endef
 
-TOP_ECO_INPUTS = flow/sfe/eco.tcl flow/lib/eco_route.tcl flow/sfe/eco_cleared_nets.txt flow/sfe/net_names.tcl constraints/sfe_func.sdc \
+TOP_ECO_INPUTS = flow/sfe/eco.tcl flow/sfe/partition_margin.tcl flow/lib/eco_route.tcl flow/sfe/eco_cleared_nets.txt flow/sfe/net_names.tcl constraints/sfe_func.sdc \
 	$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib
 
 # the closing ECO repairs the routed top against the views that sign-off reads
@@ -150,8 +150,21 @@ endef
 top-eco-second: top-eco
 	$(call eco_round,second,eco,$(TOP_ECO),$(TOP_ECO_SECOND),7_eco_second,ECO_ENDPOINTS_FIRST=1 ECO_HOLD_RECOVERY=7.5 ECO_SETUP_MARGIN=30)
 
-top-stream: top-eco-second partition-stream
-	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream second $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
+# The second round's route moves wires that no repair has timed. Routed on R4's first round, it left a path
+# without hold buffers at +1.33 ps against the 3 ps margin, so the cells of such paths take a slower flavour,
+# which changes no wire.
+TOP_SWAP_SETTINGS := ECO_SETUP_MARGIN=30
+top-hold-swap: top-eco-second
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) hold second $(TOP_CONFIG) 'ECO_* CORNERS *_LIB_FILES' \
+		'$(TOP_SETTINGS) $(TOP_SWAP_SETTINGS)' flow/sfe/hold_swap.tcl flow/sfe/partition_margin.tcl constraints/sfe_func.sdc \
+		$(TOP_SIGNOFF_VIEWS)/sfe_partition_slow.lib $(TOP_SIGNOFF_VIEWS)/sfe_partition_fast.lib; then \
+		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) ECO_DIR=$(abspath $(TOP_ECO_SECOND)) $(TOP_SWAP_SETTINGS) \
+			run RUN_SCRIPT=$(CURDIR)/flow/sfe/hold_swap.tcl RUN_LOG_NAME_STEM=8_hold_swap && \
+		$(TOP_STAGE) stamp $(TOP_STAGES) hold; \
+	fi
+
+top-stream: top-hold-swap partition-stream
+	@if ! $(TOP_STAGE) check $(TOP_STAGES) stream hold $(TOP_CONFIG) 'GDS_* ADDITIONAL_GDS' '$(TOP_SETTINGS)' \
 		flow/sfe/names.tcl flow/sfe/net_names.tcl flow/sfe/stream.tcl flow/lib/split_short_segments.py $(TOP_PARTITION_GDS); then \
 		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_SECOND)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/names.tcl RUN_LOG_NAME_STEM=8_names && \
 		$(TOP_ORFS) ECO_DIR=$(abspath $(TOP_ECO_SECOND)) run RUN_SCRIPT=$(CURDIR)/flow/sfe/stream.tcl RUN_LOG_NAME_STEM=8_stream && \
@@ -159,11 +172,11 @@ top-stream: top-eco-second partition-stream
 	fi
 
 # insertion delay of the top's registers and the partitions' clock pins at SS and FF, one session a corner
-top-clock-figures: top-eco-second
+top-clock-figures: top-hold-swap
 	for corner in slow fast; do \
 		$(TOP_ORFS) PARTITION_VIEWS=$(abspath $(TOP_SIGNOFF_VIEWS)) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/sfe/clock_figures.tcl \
-			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO_SECOND))/7_eco.odb \
-			CLOCK_SPEF=$(abspath $(TOP_ECO_SECOND))/7_eco.spef CLOCK_FIGURES=$(abspath $(TOP_ECO_SECOND))/clock_$$corner.txt || exit 1; \
+			RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_DATABASE=$(abspath $(TOP_ECO_SECOND))/8_hold.odb \
+			CLOCK_SPEF=$(abspath $(TOP_ECO_SECOND))/8_hold.spef CLOCK_FIGURES=$(abspath $(TOP_ECO_SECOND))/clock_$$corner.txt || exit 1; \
 		cat $(TOP_ECO_SECOND)/clock_$$corner.txt; \
 	done
 

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 set folder $::env(ECO_DIR)
-read_db $folder/7_eco.odb
+read_db $folder/8_hold.odb
 set block [ord::get_db_block]
 
 source $::env(TOP_NET_NAMES)
