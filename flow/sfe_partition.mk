@@ -119,14 +119,9 @@ partition-stream: partition-swap
 # arguments are the source stage, its folder and the folder of the views
 define partition_views
 	for corner in slow typ fast; do \
-		$(PARTITION_ORFS) run CORNERS=$$corner ABSTRACT_SOURCE=$(1) ABSTRACT_DIR=$(CURDIR)/$(2) \
+		$(PARTITION_ORFS) run CORNERS=$$corner ABSTRACT_SOURCE=$(1) ABSTRACT_DIR=$(CURDIR)/$(2) ABSTRACT_VIEWS=$(CURDIR)/$(3) \
 			RUN_LOG_NAME_STEM=abstract_$(1)_$$corner RUN_SCRIPT=$(CURDIR)/flow/sfe_partition/abstract.tcl || exit 1; \
 	done
-	mkdir -p $(3)
-	cp $(2)/sfe_partition.lef $(3)/sfe_partition.lef
-	cp $(2)/sfe_partition_slow.lib $(3)/sfe_partition_slow.lib
-	cp $(2)/sfe_partition_typ.lib $(3)/sfe_partition_typical.lib
-	cp $(2)/sfe_partition_fast.lib $(3)/sfe_partition_fast.lib
 endef
 
 # sign-off reads the views of the partition after its ECO. The top is placed against views taken after the

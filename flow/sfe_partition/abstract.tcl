@@ -20,7 +20,11 @@ if {[file exists $folder/$stage.spef]} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $folder/$::env(DESIGN_NAME)_$corner.lib
+# each source writes into its own views folder, since make -j2 can run two abstracts at once
+set views $::env(ABSTRACT_VIEWS)
+file mkdir $views
+set name [dict get {slow slow typ typical fast fast} $corner]
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$name.lib
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
