@@ -87,9 +87,9 @@ Of T19's hold buffers, 1,127 are at the mergers, against 2,070 in T17, and 690 a
 Closing ECO
 -----------
 
-The top closes timing on its routed database in two rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/lib/eco_route.tcl``). The first round extracts the final database of the flow, and the second starts from the routed database and the extraction of the first. The second buffers its hold endpoints from a fresh timing of the extraction before any other repair, after it has removed each hold buffer whose loads keep 8 ps of hold slack at both corners without it. Up to T19 the flow ran five rounds, the fifth of which also moved the partitions' clock, and the history below comes from those runs.
+The top closes timing on its routed database in two rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/lib/eco_route.tcl``). The first round extracts the final database of the flow, and the second starts from the routed database and the extraction of the first. The second buffers its hold endpoints from a fresh timing of the extraction before any other repair, after it has removed each hold buffer whose loads keep 7.5 ps of hold slack at both corners without it. A last stage (``flow/sfe/hold_swap.tcl``) gives the cells of each path still under the hold margin after the second route the next slower flavour, which keeps their footprints, so no wire changes. Up to T19 the flow ran five rounds, the fifth of which also moved the partitions' clock, and the history below comes from those runs.
 
-A round times the layout against the partition views that sign-off reads. It reads the extraction before the constraints, because ``at_mean_arrival`` picks the port budgets' reference register as the constraints are read. It repairs slew and capacitance with 10% margin, setup with 8 ps in the first round and 30 ps in the second, and hold with 3 ps, legalizes only the new and resized cells, and routes again the nets that they touch. The second round's setup margin lies 8.6 ps above release 1.1's goal, since sign-off picks the reference register at each corner alone and the ECO picks one for both corners. The partitions' arcs are timed 10% early in place of the constraints' 5%, because the partition's fast view reaches a drain output about 8 ps later than the flat netlist does (record T15). Up to T23 the constraints were read before the extraction, so the reference register was picked on wires without parasitics. T23's ECO timing then put its worst setup at +36.2 ps, on other paths than sign-off's worst, which was +21.18 ps on ``m_axis2_tready`` into ``egress2``'s clock gate, 0.19 ps under the goal. That the early pick caused the difference is reasoned and not measured, since T23's database was not kept on this machine.
+A round times the layout against the partition views that sign-off reads. It reads the extraction before the constraints, because ``at_mean_arrival`` picks the port budgets' reference register as the constraints are read. It repairs slew and capacitance with 10% margin, setup with 8 ps in the first round and 30 ps in the second, and hold with 3 ps, legalizes only the new and resized cells, and routes again the nets that they touch. The second round's setup margin lies 8.6 ps above release 1.1's goal, since sign-off picks the reference register at each corner alone and the ECO picks one for both corners. The partitions' arcs are timed 10% early in place of the constraints' 5%, because the partition's fast view reaches a drain output about 8 ps later than the flat netlist does (record T15). The partitions' clock pins carry 15 ps more hold uncertainty than the clock in both rounds and in the swap, because a partition's fast view holds the hold check at each input as one value without the derates, which flat timing applies along the partition's clock tree and input path. On T24 flat timing read those checks up to 13.6 ps tighter than the view at FF (record R5). A pin's uncertainty replaces its clock's, so the script sets the clock's setup and hold values there from the constraints. Up to T23 the constraints were read before the extraction, so the reference register was picked on wires without parasitics. T23's ECO timing then put its worst setup at +36.2 ps, on other paths than sign-off's worst, which was +21.18 ps on ``m_axis2_tready`` into ``egress2``'s clock gate, 0.19 ps under the goal. That the early pick caused the difference is reasoned and not measured, since T23's database was not kept on this machine.
 
 One round did not suffice. Its repair cannot extract a net that it changes and times it on the tool's estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby, so a path can come out faster than the repair assumed. After the first round the path from partition7's ``drain_data[59]`` into ``merger3`` had lost 15 ps, and after the second a rewired partition output left flat timing 0.3 ps short. Each round finds fewer endpoints under the margin. After the third, flat timing still missed hold by 0.1 ps at FF on partition7's ``drain_data[122]``, a path that the third round's repair counted as mended after it had timed the net on a wire load estimate (record T16). The fourth round therefore buffers its hold endpoints from a fresh timing of the extraction before any other repair touches a net, and flat timing then passes (T17). The fifth round does the same after it has moved the partitions' clock and removed the hold buffers that the merger and ingress paths no longer need (T19).
 

@@ -69,7 +69,7 @@ These items are open.
 | Item | Figure | Cause |
 |---|---|---|
 | Release 1.1 | R4 rebuilt both levels from a clean clone of `1549257`. The partition passes sign-off and `--release` (P17). The top passes sign-off, once the stale pending row of its met setup goal is removed (T24). `signoff run --release` passes at the top as well, and the hand-off views are built from P17 and T24 and read back. Flat timing and the cell breakdown fail | two goals of release 1.1 are missed, both listed in `signoff/pending`. Release 1.0 stays at commit `4de57a4` |
-| Flat hold at FF | -0.4 ps in shift mode, from `scan_in[8]` into partition1's first scan flip-flop, against +2.2 ps (T24) | sign-off times the path by the partition's fast view, at least +2.36 ps. The ECO times the partitions' delays 10% early, which does not reach a view's hold check at a partition input, so its recovery can remove a buffer that flat timing still needs there. The second round removed `hold15782` on this path |
+| Flat hold at FF | -0.4 ps in shift mode, from `scan_in[8]` into partition1's first scan flip-flop, against +2.2 ps (T24) | sign-off times the path by the partition's fast view, at least +2.36 ps. The ECO times the partitions' delays 10% early, which does not reach a view's hold check at a partition input, so its recovery can remove a buffer that flat timing still needs there. The second round removed `hold15782` on this path. The closing ECO now gives the partitions' clock pins 15 ps more hold uncertainty, and T25, its top, has not yet been signed off (R5) |
 | Top hold buffers | 3,195 against the goal of 2,011 (T24) | the second round's recovery removed 266 of the 3,402 and kept 2,521 for 8 ps of hold slack at one corner. The `clk` port registers lie within 14.9 ps of the mean arrival at SS, where T19's ingress registers stood 47.05 ps from it, and by the constraints' reasoning a port register near the mean needs the most hold delay. The ingress holds 1,031 against T19's 690 and egress 677 against 159 |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. The committed flow gives 14.9 ps (T24), which is not yet released |
