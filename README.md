@@ -6,7 +6,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
 
-Release 1.1 is not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 rebuilt both levels from a clean clone of commit `d2c5649` in 6 hours and 49 minutes. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) passes every check of sign-off but the goals, where setup at SS is +21.18 ps against release 1.0's +21.37 ps, so sign-off gave SIGNOFF FAIL and `--release` did not run at the top. Its port register skew at SS is 15.8 ps on `clk` and 17.1 ps on `tck` against the goal of 42 ps, and it holds 3,330 hold buffers against the goal of 2,011. Every own script but the cell breakdown passes on R3's build, flat timing, the IR map and the hand-off views' read-back included. The release run R4 rebuilt both levels from a clean clone of commit `1549257`, whose closing ECO reads its extraction before its constraints and repairs setup to 30 ps in its second round. Its partition (P17) equals P16 and passes sign-off and `--release`. Its top (T24) passed every check of sign-off but the goals, with +27.7 ps of setup at SS and +2.4 ps of hold at FF, and the goals failed only on the pending row of the setup goal, which no longer had a miss under it. With the row removed, sign-off of the same build gave SIGNOFF PASS with 29 checks, and `signoff run --release` passed with 30. Flat timing misses hold by 0.4 ps in shift mode at FF, on a scan input of partition1, and the top holds 3,195 hold buffers against the goal of 2,011. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of R4. Each figure names its run in `runs/README.rst`.
+Release 1.1 is not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 rebuilt both levels from a clean clone of commit `d2c5649` in 6 hours and 49 minutes. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) passes every check of sign-off but the goals, where setup at SS is +21.18 ps against release 1.0's +21.37 ps, so sign-off gave SIGNOFF FAIL and `--release` did not run at the top. Its port register skew at SS is 15.8 ps on `clk` and 17.1 ps on `tck` against the goal of 42 ps, and it holds 3,330 hold buffers against the goal of 2,011. Every own script but the cell breakdown passes on R3's build, flat timing, the IR map and the hand-off views' read-back included. The release run R4 rebuilt both levels from a clean clone of commit `1549257`, whose closing ECO reads its extraction before its constraints and repairs setup to 30 ps in its second round. Its partition (P17) equals P16 and passes sign-off and `--release`. Its top (T24) passed every check of sign-off but the goals, with +27.7 ps of setup at SS and +2.4 ps of hold at FF, and the goals failed only on the pending row of the setup goal, which no longer had a miss under it. With the row removed, sign-off of the same build gave SIGNOFF PASS with 29 checks, and `signoff run --release` passed with 30. Flat timing misses hold by 0.4 ps in shift mode at FF, on a scan input of partition1, and the top holds 3,195 hold buffers against the goal of 2,011. The release run R5 rebuilt the partition from a clean clone (P18, equal to P17, SIGNOFF PASS). Its closing ECO gives the partitions' clock pins 15 ps more hold uncertainty, so that the ECO keeps the margin that flat timing needs at every partition input, and a last stage swaps the cells of paths still under the hold margin to a slower flavour. A restarted make lost R5's clean top, so its ECO stages ran on R4's routed top, whose earlier stages have the same inputs (T25). T25 gives SIGNOFF PASS with 29 checks, +25.5 ps of setup at SS and +3.1 ps of hold at FF, flat timing passes in every mode with +10.4 ps of setup and +3.1 ps of hold, and the top holds 3,188 hold buffers. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of R5. Each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -38,18 +38,18 @@ Release 1.1 is not yet marked. The committed flow differs from the one that buil
 
 ## Release 1.1
 
-| Figure | Release 1.0 or main | Target | Release run R4 |
+| Figure | Release 1.0 or main | Target | Release run R5 |
 |---|---|---|---|
-| Partition hold buffers | 7,617 (P11) | at most 3,000 | 1,264, with 399 at scan inputs, none at SRAM inputs and 857 at data inputs (P17, equal to P16 and P15), met |
-| Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 3,195, at the mergers (1,442), the ingress registers (1,031) and egress (677) (T24), missed |
-| Partition placed cells | 34,341 (P11) | reported | 27,990 (P17) |
-| Top placed cells of its own | 36,312 (T19) | reported | 36,445 (T24) |
-| Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | 14.9 ps on `clk`, at `egress1.out_item[41]`, and 17.2 ps on `tck`, at `tap.tdo` (T24), met |
-| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.4 ps, top +27.7 ps (27.682 against 21.365), flat +10.4 ps (P17, T24), met |
-| Setup at FF | not kept | reported | partition +405.8 ps, top +213.6 ps (P17, T24) |
-| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +7.0 ps, top +2.4 ps, flat -0.4 ps in shift mode and +2.4 ps in the others (P17, T24), missed in flat timing |
-| Hold at SS | flat +16.5 ps (T19) | reported | partition +24.4 ps, top +23.5 ps, flat +23.4 ps (P17, T24) |
-| Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | partition 39.76 mW, top 347.9 mW. The partition's hold buffers draw 0.31 mW and the top's 0.52 mW, and the 6,353 that the partition no longer has drew about 1.5 mW by estimate (P17, T24, `make hold-power`) |
+| Partition hold buffers | 7,617 (P11) | at most 3,000 | 1,264, with 399 at scan inputs, none at SRAM inputs and 857 at data inputs (P18, equal to P17 and P16), met |
+| Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 3,188, at the mergers (1,440), the ingress registers (1,024) and egress (677) (T25), missed |
+| Partition placed cells | 34,341 (P11) | reported | 27,990 (P18) |
+| Top placed cells of its own | 36,312 (T19) | reported | 36,438 (T25) |
+| Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | 17.2 ps, the larger of the two clocks (T25), met |
+| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.4 ps, top +25.5 ps (25.544 against 21.365), flat +10.4 ps (P18, T25), met |
+| Setup at FF | not kept | reported | partition +405.8 ps, top +212.6 ps (P18, T25) |
+| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +7.0 ps, top +3.1 ps (3.056 against 2.153), flat +3.1 ps in every mode (P18, T25), met |
+| Hold at SS | flat +16.5 ps (T19) | reported | partition +24.4 ps, top +23.5 ps, flat +23.4 ps (P18, T25) |
+| Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | partition 39.76 mW, top 347.9 mW. The partition's hold buffers draw 0.31 mW and the top's 0.51 mW, and the 6,353 that the partition no longer has drew about 1.5 mW by estimate (P18, T25, `make hold-power`) |
 | Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | 1.90% VDD over `partition1` and `partition3`, 2.33% VSS over `partition6`, the same tiles as before (T24, P17), met |
 
 The goals of the table are in the sign-off configurations (slack at both levels and the top's port register skew) and in the project's scripts (`make cell-breakdown` and `make flat-timing`), so that a run that misses one fails.
@@ -62,17 +62,16 @@ The partition is signed off. Its rows that end beside an SRAM's halo had stopped
 
 The top is signed off. T14 built it from RTL with the flow of release 1.0, and T15 to T17 and T19 added the second to fifth rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. The fourth and fifth rounds buffer their hold endpoints before any other repair, while every net still has its extraction. The fifth moves the partitions' clock two buffers later and then removes each hold buffer whose loads keep 8 ps of hold slack without it, 1,318 of them. Sign-off passes all 29 checks with +21.4 ps of setup at SS and +2.2 ps of hold at FF (T19). The hand-off views are built from T19 and P11 and read back (`make handoff handoff-check`).
 
-Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers and the slew buffers of global route, and both are below the ceilings of the specification's limits. The top's hold buffers, at 2,011, are 36% below T6's 3,162. `signoff/pending` lists the two goals of release 1.1 that the committed flow misses, the flat hold at FF in shift mode and the top's hold buffer count (T24). Nothing that sign-off or the project's scripts judge fails on P11 and T19.
+Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers and the slew buffers of global route, and both are below the ceilings of the specification's limits. The top's hold buffers, at 2,011, are 36% below T6's 3,162. `signoff/pending` lists the goal of release 1.1 that the committed flow misses, the top's hold buffer count (T25). Nothing that sign-off or the project's scripts judge fails on P11 and T19.
 
 These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | R4 rebuilt both levels from a clean clone of `1549257`. The partition passes sign-off and `--release` (P17). The top passes sign-off, once the stale pending row of its met setup goal is removed (T24). `signoff run --release` passes at the top as well, and the hand-off views are built from P17 and T24 and read back. Flat timing and the cell breakdown fail | two goals of release 1.1 are missed, both listed in `signoff/pending`. Release 1.0 stays at commit `4de57a4` |
-| Flat hold at FF | -0.4 ps in shift mode, from `scan_in[8]` into partition1's first scan flip-flop, against +2.2 ps (T24) | sign-off times the path by the partition's fast view, at least +2.36 ps. The ECO times the partitions' delays 10% early, which does not reach a view's hold check at a partition input, so its recovery can remove a buffer that flat timing still needs there. The second round removed `hold15782` on this path. The closing ECO now gives the partitions' clock pins 15 ps more hold uncertainty, and T25, its top, has not yet been signed off (R5) |
-| Top hold buffers | 3,195 against the goal of 2,011 (T24) | the second round's recovery removed 266 of the 3,402 and kept 2,521 for 8 ps of hold slack at one corner. The `clk` port registers lie within 14.9 ps of the mean arrival at SS, where T19's ingress registers stood 47.05 ps from it, and by the constraints' reasoning a port register near the mean needs the most hold delay. The ingress holds 1,031 against T19's 690 and egress 677 against 159 |
+| Release 1.1 | R5 rebuilt the partition from a clean clone of `8e12f6a` with the new ECO pulled in between stages, and the partition passes sign-off (P18). Its clean top was lost when a restarted `make -j2` ran the partition's two abstracts at once, and the new ECO then ran on R4's routed top (T25), which passes sign-off, flat timing and every own script but the cell breakdown. `signoff run --release` and the hand-off views were not run on T25 | the top has not yet been rebuilt from RTL with the committed flow in one run, and the hold buffer goal is missed. Release 1.0 stays at commit `4de57a4` |
+| Top hold buffers | 3,188 against the goal of 2,011 (T25) | the second round's recovery removed 277 of the 3,402 and kept 2,560 for 7.5 ps of hold slack at one corner, with 15 ps more at the partitions' inputs. By the constraints' reasoning a port register near the mean arrival needs the most hold delay, and the `clk` port registers lie near it. The ingress holds 1,024 against T19's 690 and egress 677 against 159 |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
-| Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. The committed flow gives 14.9 ps (T24), which is not yet released |
+| Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. The committed flow gives 17.2 ps at most (T25), which is not yet released |
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks, the cell breakdown and the hold buffers' power.
 
