@@ -50,7 +50,7 @@ Release 1.1 is not yet marked. The committed flow differs from the one that buil
 | Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +7.0 ps, top +3.1 ps (3.056 against 2.153), flat +3.1 ps in every mode (P18, T25), met |
 | Hold at SS | flat +16.5 ps (T19) | reported | partition +24.4 ps, top +23.5 ps, flat +23.4 ps (P18, T25) |
 | Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | partition 39.76 mW, top 347.9 mW. The partition's hold buffers draw 0.31 mW and the top's 0.51 mW, and the 6,353 that the partition no longer has drew about 1.5 mW by estimate (P18, T25, `make hold-power`) |
-| Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | 1.90% VDD over `partition1` and `partition3`, 2.33% VSS over `partition6`, the same tiles as before (T24, P17), met |
+| Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | 1.90% VDD over `partition1` and `partition3`, 2.33% VSS over `partition6`, the same tiles as before (T25, P17), met |
 
 The goals of the table are in the sign-off configurations (slack at both levels and the top's port register skew) and in the project's scripts (`make cell-breakdown` and `make flat-timing`), so that a run that misses one fails.
 
@@ -68,7 +68,7 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | R5 rebuilt the partition from a clean clone of `8e12f6a` with the new ECO pulled in between stages, and the partition passes sign-off (P18). Its clean top was lost when a restarted `make -j2` ran the partition's two abstracts at once, and the new ECO then ran on R4's routed top (T25), which passes sign-off, flat timing and every own script but the cell breakdown. `signoff run --release` and the hand-off views were not run on T25 | the top has not yet been rebuilt from RTL with the committed flow in one run, and the hold buffer goal is missed. Release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | R5 rebuilt the partition from a clean clone of `8e12f6a` with the new ECO pulled in between stages, and the partition passes sign-off (P18). Its clean top was lost when a restarted `make -j2` ran the partition's two abstracts at once, and the new ECO then ran on R4's routed top (T25), which passes sign-off, flat timing and every own script but the cell breakdown, and whose hand-off views are built and read back. `signoff run --release` was not run on T25 | the top has not yet been rebuilt from RTL with the committed flow in one run, and the hold buffer goal is missed. Release 1.0 stays at commit `4de57a4` |
 | Top hold buffers | 3,188 against the goal of 2,011 (T25) | the second round's recovery removed 277 of the 3,402 and kept 2,560 for 7.5 ps of hold slack at one corner, with 15 ps more at the partitions' inputs. By the constraints' reasoning a port register near the mean arrival needs the most hold delay, and the `clk` port registers lie near it. The ingress holds 1,024 against T19's 690 and egress 677 against 159 |
 | Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
 | Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. The committed flow gives 17.2 ps at most (T25), which is not yet released |
