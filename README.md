@@ -34,7 +34,7 @@ Release 1.1 is not yet marked. The committed flow differs from the one that buil
 | Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P11, `make cell-breakdown` |
 | Top size | about 16,000 cells of its own | 24,355 after synthesis, 36,312 routed, 2,011 of them hold buffers | T19, `make cell-breakdown` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T19 |
-| CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `14bd816` with an empty HOME, on an idle machine, in 784 s, the longest step 475 s | `.ci/run` |
+| CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `874e989` with an empty HOME, on an idle machine, in 716 s, the longest step 452 s | `.ci/run` |
 
 ## Release 1.1
 
