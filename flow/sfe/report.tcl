@@ -18,7 +18,9 @@ if {!$placed} {
   set_propagated_clock [all_clocks]
 }
 if {[string match 6_* $stage]} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 } elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {

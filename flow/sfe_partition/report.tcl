@@ -17,7 +17,9 @@ if {$::clock_tree_built} {
   set_wire_rc -clock -layer M5
 }
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+  }
 } else {
   estimate_parasitics -placement
 }
