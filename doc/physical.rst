@@ -82,14 +82,14 @@ T19 carries 2,011 hold buffers, against 3,162 in T6 (``make cell-breakdown``), w
 
 Most of the surplus was at the mergers, on the paths from the partitions' drain outputs. On T17 at FF, the path from partition7's ``drain_data[59]`` into ``merger3`` launched from a partition clock pin at 419.7 ps and captured at 693.8 ps, both with the derates, and only 28.5 ps of that came back as common clock path, since the partition branch leaves the register branch at the spine's middle. Its two hold buffers left it 19.9 ps of slack. The bus paths the other way, from the bus stages into the partitions, kept 43.4 ps of hold slack on the partition's fast view and 33.2 ps in flat timing at FF, because the partition holds its own hold buffers behind those inputs, and the drain paths kept over 200 ps of setup slack at SS. The fifth round therefore clocks the partitions later, by two buffers on the partition branch, and then tries each hold buffer in the order of its slack. A trial moves the buffer's loads to its input net, and the buffer goes where every load keeps 8 ps of hold slack at both corners, with the partitions' arcs timed 10% early as in every round. The margin of 8 ps leaves room for the route's new wires and the estimate on the changed nets. Trials at zero, two and three buffers of delay on T17's database removed 521, 1,318 and 1,647 buffers. Three buffers would have moved the partitions' clock about 30 ps at FF, which by estimate leaves the bus paths about 3 ps of hold slack in flat timing, so the round uses two.
 
-Of T19's hold buffers, 1,127 are at the mergers, against 2,070 in T17, and 690 at the ingress registers, against 1,049. The ingress paths' input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would save about 220 ps of insertion, which is an estimate and not a run. The clock tree step now makes the offset itself (see *Clock distribution*). On T21 it took one buffer, and global routing's repair still left 1,146 hold buffers at the mergers, since its timing on the routed estimate put the merger queues' storage registers about 15 ps worse than the clock tree step's estimate had. The second round of the closing ECO removes the surplus on the extracted layout, as the fifth did on T17. On T23 it tried 2,721 of the 3,402 hold buffers and removed 132, since the others kept a load under 8 ps of hold slack at one corner without them, and the top holds 3,330, against the goal of 2,011 (``signoff/pending``). On T24, whose ECO reads the constraints after the extraction, it tried 2,787 and removed 266, and the top holds 3,195. On T25, with the recovery at 7.5 ps and 15 ps more at the partitions' inputs, it tried 2,837 and removed 277, and the top holds 3,188.
+Of T19's hold buffers, 1,127 are at the mergers, against 2,070 in T17, and 690 at the ingress registers, against 1,049. The ingress paths' input delays count from a register near the mean arrival, and the 5% derates act on that reference clock path and on the capture register's clock path with no common part between them, so a port path needs delay that grows with the insertion delay. A clock pin nearer the spine's middle is outside the plan, since the architecture puts ``clk`` on the west edge with ingress, the TAP and the reset. An STA session on T17 at SS without derates puts the trunk's end, at the spine's middle, at 302.3 ps, and the top's registers at 632.2 to 981.6 ps with a median of 955.8 ps. A pin at the middle of the north edge, fed down the centre channel, would save about 220 ps of insertion, which is an estimate and not a run. The clock tree step now makes the offset itself (see *Clock distribution*). On T21 it took one buffer, and global routing's repair still left 1,146 hold buffers at the mergers, since its timing on the routed estimate put the merger queues' storage registers about 15 ps worse than the clock tree step's estimate had. The second round of the closing ECO removes the surplus on the extracted layout, as the fifth did on T17. On T26 it tried 2,837 of the 3,402 hold buffers and removed 277, since the others kept a load under 7.5 ps of hold slack at one corner without them, or under 22.5 ps at a partition input, and the top holds 3,188, against the goal of 2,011 (``signoff/pending``).
 
 Closing ECO
 -----------
 
 The top closes timing on its routed database in two rounds of one script (``flow/sfe/eco.tcl``), each followed by detailed routing in sessions of its own (``flow/lib/eco_route.tcl``). The first round extracts the final database of the flow, and the second starts from the routed database and the extraction of the first. The second buffers its hold endpoints from a fresh timing of the extraction before any other repair, after it has removed each hold buffer whose loads keep 7.5 ps of hold slack at both corners without it. A last stage (``flow/sfe/hold_swap.tcl``) gives the cells of each path still under the hold margin after the second route the next slower flavour, which keeps their footprints, so no wire changes. Up to T19 the flow ran five rounds, the fifth of which also moved the partitions' clock, and the history below comes from those runs.
 
-A round times the layout against the partition views that sign-off reads. It reads the extraction before the constraints, because ``at_mean_arrival`` picks the port budgets' reference register as the constraints are read. It repairs slew and capacitance with 10% margin, setup with 8 ps in the first round and 30 ps in the second, and hold with 3 ps, legalizes only the new and resized cells, and routes again the nets that they touch. The second round's setup margin lies 8.6 ps above release 1.1's goal, since sign-off picks the reference register at each corner alone and the ECO picks one for both corners. The partitions' arcs are timed 10% early in place of the constraints' 5%, because the partition's fast view reaches a drain output about 8 ps later than the flat netlist does (record T15). The partitions' clock pins carry 15 ps more hold uncertainty than the clock in both rounds and in the swap, because a partition's fast view holds the hold check at each input as one value without the derates, which flat timing applies along the partition's clock tree and input path. On T24 flat timing read those checks up to 13.6 ps tighter than the view at FF (record R5). A pin's uncertainty replaces its clock's, so the script sets the clock's setup and hold values there from the constraints. Up to T23 the constraints were read before the extraction, so the reference register was picked on wires without parasitics. T23's ECO timing then put its worst setup at +36.2 ps, on other paths than sign-off's worst, which was +21.18 ps on ``m_axis2_tready`` into ``egress2``'s clock gate, 0.19 ps under the goal. That the early pick caused the difference is reasoned and not measured, since T23's database was not kept on this machine.
+A round times the layout against the partition views that sign-off reads. It reads the extraction before the constraints, because ``at_mean_arrival`` picks the port budgets' reference register as the constraints are read. It repairs slew and capacitance with 10% margin, setup with 8 ps in the first round and 30 ps in the second, and hold with 3 ps, legalizes only the new and resized cells, and routes again the nets that they touch. The second round's setup margin lies 8.6 ps above release 1.1's goal, since sign-off picks the reference register at each corner alone and the ECO picks one for both corners. The partitions' arcs are timed 10% early in place of the constraints' 5%, because the partition's fast view reaches a drain output about 8 ps later than the flat netlist does (record T15). The partitions' clock pins carry 15 ps more hold uncertainty than the clock in both rounds and in the swap, because a partition's fast view holds the hold check at each input as one value without the derates, which flat timing applies along the partition's clock tree and input path. On T24 flat timing read those checks up to 13.6 ps tighter than the view at FF (record R5). A pin's uncertainty replaces its clock's, so the script sets the clock's setup and hold values there from the constraints.
 
 One round did not suffice. Its repair cannot extract a net that it changes and times it on the tool's estimate, which read slower than the routed wires, and its route also rewires untouched nets nearby, so a path can come out faster than the repair assumed. After the first round the path from partition7's ``drain_data[59]`` into ``merger3`` had lost 15 ps, and after the second a rewired partition output left flat timing 0.3 ps short. Each round finds fewer endpoints under the margin. After the third, flat timing still missed hold by 0.1 ps at FF on partition7's ``drain_data[122]``, a path that the third round's repair counted as mended after it had timed the net on a wire load estimate (record T16). The fourth round therefore buffers its hold endpoints from a fresh timing of the extraction before any other repair touches a net, and flat timing then passes (T17). The fifth round does the same after it has moved the partitions' clock and removed the hold buffers that the merger and ingress paths no longer need (T19).
 
@@ -103,4 +103,4 @@ fourth  18, -6.5 ps                       19                      277 to 0 viola
 fifth   10, +0.3 ps                       12, and 1,318 removed   5,181 to 0 violations, 44 min
 ======  ================================  ======================  ===========================================
 
-The figures are those of T14, T15, T16, T17 and T19. In T23 the first round found 581 endpoints, added 467 cells and routed clean in one session of 68 minutes with four nets cleared ahead, and the second removed 132 hold buffers, buffered 60 endpoints and routed clean in 65 minutes. In T24, with the constraints read after the extraction and 14 routing threads, the first round found 581 endpoints, added 468 cells and routed clean in 32 minutes, and the second removed 266 hold buffers, buffered 59 endpoints, swapped one cell's threshold voltage for setup and routed clean in 32 minutes. In T25, with 15 ps more hold uncertainty at the partitions' inputs and the recovery at 7.5 ps, the first round was unchanged, the second removed 277 hold buffers, buffered 63 endpoints and routed clean in one session, and the swap gave four launch registers in egress the RVT flavour, which took the worst hold from +1.33 to +3.06 ps. The fifth round moves the partitions' clock and removes hold buffers before it buffers its endpoints (see *Hold buffers*), so its endpoints are counted after the removal. Its route rewires 1,089 nets, nearly all of them the input nets of the removed buffers, in one session. A round's incremental global route leaves congestion to the detailed router, since the ECO's few nets can cross gcells that the routed wires already fill past the global router's reduced capacity. The third round stopped there once before this was allowed.
+The figures are those of T14, T15, T16, T17 and T19. In T26, the top of the committed flow, the first round found 581 endpoints, added 468 cells and routed clean in one session, the second removed 277 hold buffers, buffered 63 endpoints and routed clean in one session, and the swap gave four launch registers in egress the RVT flavour, which took the worst hold from +1.33 to +3.06 ps. The fifth round moves the partitions' clock and removes hold buffers before it buffers its endpoints (see *Hold buffers*), so its endpoints are counted after the removal. Its route rewires 1,089 nets, nearly all of them the input nets of the removed buffers, in one session. A round's incremental global route leaves congestion to the detailed router, since the ECO's few nets can cross gcells that the routed wires already fill past the global router's reduced capacity. The third round stopped there once before this was allowed.

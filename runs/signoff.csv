@@ -19,19 +19,19 @@ sfe,bench_stalled_port_ingress_rate,1
 sfe,bench_stalled_ring_delivered,51
 sfe,bench_steady_from_ns,1542.77
 sfe,bench_steady_to_ns,3469.94
-sfe,cell_area_um2,7200.65
+sfe,cell_area_um2,7002.18
 sfe,core_area_um2,220727
 sfe,die_area_um2,220727
 sfe,excepted_endpoints,450
 sfe,exceptions,34
-sfe,hold_slack_ns,0.002153
+sfe,hold_slack_ns,0.003056
 sfe,max_delays_ns,10.9412
 sfe,period_ns,0.941176
-sfe,power_mw,356.299
-sfe,setup_slack_ns,0.021365
+sfe,power_mw,347.93
+sfe,setup_slack_ns,0.025544
 sfe,synth_cells,24355
 sfe,timed_endpoints,68052
-sfe,wire_length_um,816676
+sfe,wire_length_um,758165
 sfe_partition,bench_cycles,6722
 sfe_partition,bench_drain_wait_cycles,254
 sfe_partition,bench_egress_copies_per_cycle,4

@@ -2,53 +2,53 @@
 
 The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a market-data network interface card. It takes normalized 128-bit events on one AXI4-Stream port and delivers a copy of each event to every consumer subscribed to its instrument, on four 128-bit AXI4-Stream egress ports. It is built in ASAP7 at 1.0625 GHz (941.176 ps at SS, 0.63 V, 100 C) as eight copies of one hardened partition (`sfe_partition`, 32 consumers and five 256x128 SRAMs each) under a top level that decodes in-band configuration, broadcasts events over a credit-controlled bus, merges the partitions onto the egress ports and holds the test access port.
 
-![The routed top of T24: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
+![The routed top of T25, whose layout T26 repeats: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Both levels pass sign-off: the partition in P11 (SIGNOFF PASS, 29 checks, reproduced from a clean checkout in P12) and the top in T19 (SIGNOFF PASS, 29 checks), after five rounds of its closing ECO, and flat timing across the two levels passes at SS and FF in every mode. Release 1.0 is built from commit `4de57a4`, which had four rounds. The release run R1 rebuilt both levels from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS at both levels with the figures of P11 and T17, passed every own script and built the hand-off views, and `signoff run --release` passes at both levels. The fifth round came after the release. It clocks the partitions 20 ps later at FF and removes the hold buffers that the merger and ingress paths then no longer need, which takes the top from 3,319 hold buffers to 2,011. `signoff run --release` passes on T19 as well. T19 has not yet been rebuilt from a clean clone, but the fifth round on the release run's build gave the same netlist, layout and sign-off figures (T20).
+Both levels pass sign-off as the committed flow builds them. The release run R6 rebuilt them from RTL with `make -j2 signoff` in a clean clone of commit `2db0ff1` with an empty build folder. The partition (P19) and the top (T26) each give SIGNOFF PASS with 29 checks, and the partition passes `signoff run --release` as well. Flat timing across the two levels passes in every mode at SS and FF, with +10.4 ps of setup and +3.1 ps of hold, the four-state check and the SLVT share pass, and the cell breakdown fails, since the top holds 3,188 hold buffers against release 1.1's goal of 2,011. The floorplan checks, the scan flush, the IR map and the hand-off views were not run on R6, and passed on T25, whose layout and sign-off figures T26 repeats. Release 1.1 is therefore not marked.
 
-Release 1.1 is not yet marked. The committed flow differs from the one that built P11 and T19: the partition's clock tree step clocks the SRAMs ahead of the registers, trims the register tree against the clock gates' trees and stitches the scan chains again by clock leaf, and the top's clock tree step makes the partition offset that the fifth round made, so that the closing ECO needs two rounds. The release run R3 rebuilt both levels from a clean clone of commit `d2c5649` in 6 hours and 49 minutes. Its partition (P16) equals P15 and passes sign-off and `signoff run --release`. Its top (T23) passes every check of sign-off but the goals, where setup at SS is +21.18 ps against release 1.0's +21.37 ps, so sign-off gave SIGNOFF FAIL and `--release` did not run at the top. Its port register skew at SS is 15.8 ps on `clk` and 17.1 ps on `tck` against the goal of 42 ps, and it holds 3,330 hold buffers against the goal of 2,011. Every own script but the cell breakdown passes on R3's build, flat timing, the IR map and the hand-off views' read-back included. The release run R4 rebuilt both levels from a clean clone of commit `1549257`, whose closing ECO reads its extraction before its constraints and repairs setup to 30 ps in its second round. Its partition (P17) equals P16 and passes sign-off and `--release`. Its top (T24) passed every check of sign-off but the goals, with +27.7 ps of setup at SS and +2.4 ps of hold at FF, and the goals failed only on the pending row of the setup goal, which no longer had a miss under it. With the row removed, sign-off of the same build gave SIGNOFF PASS with 29 checks, and `signoff run --release` passed with 30. Flat timing misses hold by 0.4 ps in shift mode at FF, on a scan input of partition1, and the top holds 3,195 hold buffers against the goal of 2,011. The release run R5 rebuilt the partition from a clean clone (P18, equal to P17, SIGNOFF PASS). Its closing ECO gives the partitions' clock pins 15 ps more hold uncertainty, so that the ECO keeps the margin that flat timing needs at every partition input, and a last stage swaps the cells of paths still under the hold margin to a slower flavour. A restarted make lost R5's clean top, so its ECO stages ran on R4's routed top, whose earlier stages have the same inputs (T25). T25 gives SIGNOFF PASS with 29 checks, +25.5 ps of setup at SS and +3.1 ps of hold at FF, flat timing passes in every mode with +10.4 ps of setup and +3.1 ps of hold, and the top holds 3,188 hold buffers. The table below gives the signed-off figures of P11 and T19, and *Release 1.1* gives the figures of R5. Each figure names its run in `runs/README.rst`.
+Release 1.0 is built from commit `4de57a4`. Its release run R1 gave SIGNOFF PASS at both levels (P11 and T17), passed every own script and `signoff run --release`, and built the hand-off views. The tables below give R6's figures, and each figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 29 checks | P11, P12, T19 |
-| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition +10.2 ps; top +21.4 ps | P11, T19 |
-| Hold at FF, 8 ps uncertainty | met in every mode | partition +4.8 ps; top +2.2 ps | P11, T19 |
-| Flat timing across both levels | met at SS and FF in every mode | setup +10.2 ps at SS; hold +16.5 ps at SS and +2.2 ps at FF, met | `make flat-timing`, T19 and P11 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks, and `--release`; top: SIGNOFF PASS, 29 checks | P19, T26 |
+| Setup at SS, 941.176 ps, 28 ps uncertainty, 5% OCV | met in every mode | partition +10.4 ps; top +25.5 ps | P19, T26 |
+| Hold at FF, 8 ps uncertainty | met in every mode | partition +7.0 ps; top +3.1 ps | P19, T26 |
+| Flat timing across both levels | met at SS and FF in every mode | setup +10.4 ps at SS; hold +23.4 ps at SS and +3.1 ps at FF, met | `make flat-timing`, R6 |
 | Ingress 380 ps, egress 470 ps | port budgets | in the SDC of each mode, through `at_mean_arrival` | `constraints/` |
-| Partition utilization | 54% | 54.1% at placement, 58.8% routed | P1, P11 |
-| Top channels | at most 12 um | 6.48 um, 31 floorplan checks pass | T19, placed in T14, `make top-check` |
-| SLVT share | at most 35% per level | partition 6.7%, top 2.2% | `make slvt`, P11, T19 |
-| Static IR drop inside a partition | 0.6% at power-virus power | 0.46% (3.20 mV) on VDD and 0.42% on VSS, steady window | P11 |
-| Static IR drop of the top alone | its 1.8% share | 1.28% on VDD and 1.43% on VSS | T19 |
-| Combined IR drop | 3% at 1.25 times power-virus power | 1.96% on VDD and 2.32% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T19 and P11 |
-| Power on the power virus, steady window | within the limits | partition 40.65 mW, top 356.3 mW | P11, T19 |
+| Partition utilization | 54% | 54.0% at placement, 56.6% after the closing ECO | P19 |
+| Top channels | at most 12 um | 6.48 um, 31 floorplan checks pass | T25, `make top-check` |
+| SLVT share | at most 35% per level | partition 8.1%, top 2.4% | `make slvt`, R6 |
+| Static IR drop inside a partition | 0.6% at power-virus power | 0.43% (3.03 mV) on VDD and 0.46% (3.21 mV) on VSS, steady window | P19 |
+| Static IR drop of the top alone | its 1.8% share | 1.25% on VDD and 1.41% on VSS | T26 |
+| Combined IR drop | 3% at 1.25 times power-virus power | 1.90% on VDD and 2.33% on VSS, each instance at its higher drop of the two windows | `make ir-map`, T25 and P17 |
+| Power on the power virus, steady window | within the limits | partition 39.76 mW, top 347.9 mW | P19, T26 |
 | SRAM power on the power virus | 20 to 21 mW per partition | 20.22 mW in the ring fill | P9 |
-| Egress throughput | 4 copies per cycle | 4.00 | P11, T19, `+test=workload` |
-| Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | P11, `+test=throughput` |
-| Port to first bank write | at most 7 cycles | 7, measured in every bench run at both levels | P11, `first_write_cycles` |
-| Pick-and-clear loop | one cycle | 1, measured in every bench run at both levels | P11, `pick_loop_cycles` |
-| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists and in all 18 gate-level runs of the routed top | P11, T19 (gatesim) |
-| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P11 and T19 | `make scan-flush` |
-| Partition size | about 22,000 cells | 25,737 after synthesis, 34,341 placed | P11, `make cell-breakdown` |
-| Top size | about 16,000 cells of its own | 24,355 after synthesis, 36,312 routed, 2,011 of them hold buffers | T19, `make cell-breakdown` |
-| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P11, T19 |
+| Egress throughput | 4 copies per cycle | 4.00 | P19, T26, `+test=workload` |
+| Evenly spread 32-copy event | 8 cycles | 8, also with the drain reading | P19, `+test=throughput` |
+| Port to first bank write | at most 7 cycles | 7, measured in every bench run at both levels | P19, `first_write_cycles` |
+| Pick-and-clear loop | one cycle | 1, measured in every bench run at both levels | P19, `pick_loop_cycles` |
+| BIST on the final netlist | passes | passes on the synthesized and routed partition netlists and in all 18 gate-level runs of the routed top | P19, T26 (gatesim) |
+| Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P17 and T25 | `make scan-flush`, R5 |
+| Partition size | about 22,000 cells | 25,737 after synthesis, 27,990 placed | P19, `make cell-breakdown` |
+| Top size | about 16,000 cells of its own | 24,355 after synthesis, 36,438 routed, 3,188 of them hold buffers | T26, `make cell-breakdown` |
+| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P19, T26 |
 | CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `874e989` with an empty HOME, on an idle machine, in 716 s, the longest step 452 s | `.ci/run` |
 
 ## Release 1.1
 
-| Figure | Release 1.0 or main | Target | Release run R5 |
+| Figure | Release 1.0 (P11, T17) or T19 | Target | Release run R6 |
 |---|---|---|---|
-| Partition hold buffers | 7,617 (P11) | at most 3,000 | 1,264, with 399 at scan inputs, none at SRAM inputs and 857 at data inputs (P18, equal to P17 and P16), met |
-| Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 3,188, at the mergers (1,440), the ingress registers (1,024) and egress (677) (T25), missed |
-| Partition placed cells | 34,341 (P11) | reported | 27,990 (P18) |
-| Top placed cells of its own | 36,312 (T19) | reported | 36,438 (T25) |
-| Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | 17.2 ps, the larger of the two clocks (T25), met |
-| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.4 ps, top +25.5 ps (25.544 against 21.365), flat +10.4 ps (P18, T25), met |
-| Setup at FF | not kept | reported | partition +405.8 ps, top +212.6 ps (P18, T25) |
-| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +7.0 ps, top +3.1 ps (3.056 against 2.153), flat +3.1 ps in every mode (P18, T25), met |
-| Hold at SS | flat +16.5 ps (T19) | reported | partition +24.4 ps, top +23.5 ps, flat +23.4 ps (P18, T25) |
+| Partition hold buffers | 7,617 (P11) | at most 3,000 | 1,264, with 399 at scan inputs, none at SRAM inputs and 857 at data inputs (P19, equal to P18 and P17), met |
+| Top hold buffers | 2,011 (T19), 3,319 in release 1.0 (T17) | at most 2,011, aiming at 1,500 | 3,188, at the mergers (1,440), the ingress registers (1,024) and egress (677) (T26), missed |
+| Partition placed cells | 34,341 (P11) | reported | 27,990 (P19) |
+| Top placed cells of its own | 36,312 (T19) | reported | 36,438 (T26) |
+| Top port register skew at SS | 47.05 ps (T19) | at most 42 ps | 17.2 ps, the larger of the two clocks (T26), met |
+| Setup at SS | partition +10.2 ps, top +21.4 ps, flat +10.2 ps (P11, T19) | no lower | partition +10.4 ps, top +25.5 ps (25.544 against 21.365), flat +10.4 ps (P19, T26), met |
+| Setup at FF | not kept | reported | partition +405.8 ps, top +212.6 ps (P19, T26) |
+| Hold at FF | partition +4.8 ps, top +2.2 ps, flat +2.2 ps (P11, T19) | no lower | partition +7.0 ps, top +3.1 ps (3.056 against 2.153), flat +3.1 ps in every mode (P19, T26), met |
+| Hold at SS | flat +16.5 ps (T19) | reported | partition +24.4 ps, top +23.5 ps, flat +23.4 ps (P19, T26) |
 | Power, steady window | partition 40.65 mW, top 356.3 mW (P11, T19) | before and after | partition 39.76 mW, top 347.9 mW. The partition's hold buffers draw 0.31 mW and the top's 0.51 mW, and the 6,353 that the partition no longer has drew about 1.5 mW by estimate (P18, T25, `make hold-power`) |
 | Combined IR map | 1.96% VDD, 2.32% VSS (T19, P11) | no tile over 3% | 1.90% VDD over `partition1` and `partition3`, 2.33% VSS over `partition6`, the same tiles as before (T25, P17), met |
 
@@ -58,20 +58,18 @@ The goals of the table are in the sign-off configurations (slack at both levels 
 
 The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes. The bench passes all nine runs at both levels and measures the fixed latencies in each, the gate-level runs pass at both levels, and the mutant and coverage bars are met.
 
-The partition is signed off. Its rows that end beside an SRAM's halo had stopped short of the nearest M5 strap, which left the cells at a row end 5.3 um of rail from the grid. The partition's ECO now extends those rails over the next strap, and the drop fell from 0.61% to 0.46% against 0.6% (P11). A fresh clone with an empty build folder rebuilt the partition and its sign-off gave the same 154 figures (P12).
+The partition is signed off (P19). Its closing ECO extends the rows that end beside an SRAM's halo over the next M5 strap, which keeps the drop at 0.46% against 0.6%. P19, built in a clean clone, gives the same sign-off figures as the partitions of the release runs R3 to R5.
 
-The top is signed off. T14 built it from RTL with the flow of release 1.0, and T15 to T17 and T19 added the second to fifth rounds of its closing ECO. The first round renames the clock distribution's nets apart from their buffers and extracts the layout in a session of its own, so that it reads the clock trees with their wires. Each round times the partitions' arcs 10% early and repairs the routed and extracted result of the round before, because a round's repair times the nets that it changes on an estimate and its route rewires nets nearby. The fourth and fifth rounds buffer their hold endpoints before any other repair, while every net still has its extraction. The fifth moves the partitions' clock two buffers later and then removes each hold buffer whose loads keep 8 ps of hold slack without it, 1,318 of them. Sign-off passes all 29 checks with +21.4 ps of setup at SS and +2.2 ps of hold at FF (T19). The hand-off views are built from T19 and P11 and read back (`make handoff handoff-check`).
+The top is signed off (T26). Its clock tree step clocks the partitions later than the top's registers, by one buffer on the partition branch, and its closing ECO runs two rounds on the routed database. The first renames the clock distribution's nets apart from their buffers, extracts the layout in a session of its own and repairs it. The second removes each hold buffer whose loads keep 7.5 ps of hold slack without it, buffers its hold endpoints before any other repair and repairs setup to 30 ps. Both rounds time the partitions' arcs 10% early and give the partitions' clock pins 15 ps more hold uncertainty, and a last stage swaps the cells of paths still under the hold margin to a slower flavour. Sign-off passes all 29 checks with +25.5 ps of setup at SS and +3.1 ps of hold at FF. The hand-off views were built from P17 and T25 and read back (`make handoff handoff-check`), and not yet from R6.
 
-Both levels are above their planned cell counts, the partition mostly by hold buffers on the scan and SRAM inputs and the top by its flow-control buffers and the slew buffers of global route, and both are below the ceilings of the specification's limits. The top's hold buffers, at 2,011, are 36% below T6's 3,162. `signoff/pending` lists the goal of release 1.1 that the committed flow misses, the top's hold buffer count (T25). Nothing that sign-off or the project's scripts judge fails on P11 and T19.
+Both levels are above their planned cell counts, the partition already after synthesis and the top by its hold buffers, its flow-control buffers and the slew buffers of global route, and both are below the ceilings of the specification's limits. `signoff/pending` lists the goal of release 1.1 that the committed flow misses, the top's hold buffer count (T26). Nothing else that sign-off or the project's scripts judge fails on P19 and T26.
 
 These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | R5 rebuilt the partition from a clean clone of `8e12f6a` with the new ECO pulled in between stages, and the partition passes sign-off (P18). Its clean top was lost when a restarted `make -j2` ran the partition's two abstracts at once, and the new ECO then ran on R4's routed top (T25), which passes sign-off, flat timing and every own script but the cell breakdown, and whose hand-off views are built and read back. `signoff run --release` was not run on T25 | the top has not yet been rebuilt from RTL with the committed flow in one run, and the hold buffer goal is missed. Release 1.0 stays at commit `4de57a4` |
-| Top hold buffers | 3,188 against the goal of 2,011 (T25) | the second round's recovery removed 277 of the 3,402 and kept 2,560 for 7.5 ps of hold slack at one corner, with 15 ps more at the partitions' inputs. By the constraints' reasoning a port register near the mean arrival needs the most hold delay, and the `clk` port registers lie near it. The ingress holds 1,024 against T19's 690 and egress 677 against 159 |
-| Release of the fifth ECO round | T19 passes sign-off and every own script, and the fifth round on R1's build reproduced it (T20) | the committed flow no longer runs a fifth round, since the clock tree step makes its offset |
-| Port register skew at the top | 47.05 ps against the limit of 47.06 ps at SS, at `ingress.capture_data[68]` (T19) | it passes, with 0.01 ps to spare. The committed flow gives 17.2 ps at most (T25), which is not yet released |
+| Release 1.1 | R6 rebuilt both levels from a clean clone and passes sign-off at both and flat timing. Its floorplan checks, scan flush, IR map, hand-off views and top `--release` run were not run | the top's hold buffer goal is missed, so release 1.1 is not marked. Release 1.0 stays at commit `4de57a4` |
+| Top hold buffers | 3,188 against the goal of 2,011 (T26) | the second round's recovery removed 277 of the 3,402 and kept 2,560 for 7.5 ps of hold slack at one corner, with 15 ps more at the partitions' inputs. By the constraints' reasoning a port register near the mean arrival needs the most hold delay, and the `clk` port registers lie near it. The ingress holds 1,024 against T19's 690 and egress 677 against 159 |
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks, the cell breakdown and the hold buffers' power.
 
