@@ -4,7 +4,7 @@ The subscription fan-out engine (`sfe`) is the 256-consumer fan-out block of a m
 
 ![The routed top of T25, whose layout T26 repeats: eight partitions in two rows with their SRAMs, the spine between them with the keep-out, and the M7 straps](runs/sfe_routed.png)
 
-Both levels pass sign-off as the committed flow builds them. The release run R6 rebuilt them from RTL with `make -j2 signoff` in a clean clone of commit `2db0ff1` with an empty build folder. The partition (P19) and the top (T26) each give SIGNOFF PASS with 29 checks, and the partition passes `signoff run --release` as well. Flat timing across the two levels passes in every mode at SS and FF, with +10.4 ps of setup and +3.1 ps of hold, the four-state check and the SLVT share pass, and the cell breakdown fails, since the top holds 3,188 hold buffers against release 1.1's goal of 2,011. The floorplan checks, the scan flush, the IR map and the hand-off views were not run on R6, and passed on T25, whose layout and sign-off figures T26 repeats. Release 1.1 is therefore not marked.
+Both levels pass sign-off as the committed flow builds them. The release run R6 rebuilt them from RTL with `make -j2 signoff` in a clean clone of commit `2db0ff1` with an empty build folder. The partition (P19) and the top (T26) each give SIGNOFF PASS with 29 checks, and the partition passes `signoff run --release` as well. Flat timing across the two levels passes in every mode at SS and FF, with +10.4 ps of setup and +3.1 ps of hold, the four-state check and the SLVT share pass, and the cell breakdown fails, since the top holds 3,188 hold buffers against release 1.1's goal of 2,011. The floorplan checks, the scan flush and the IR map pass on R6 as well. The hand-off views were not built from R6, and were built and read back from T25, whose layout and sign-off figures T26 repeats. Release 1.1 is therefore not marked.
 
 Release 1.0 is built from commit `4de57a4`. Its release run R1 gave SIGNOFF PASS at both levels (P11 and T17), passed every own script and `signoff run --release`, and built the hand-off views. The tables below give R6's figures, and each figure names its run in `runs/README.rst`.
 
@@ -68,7 +68,7 @@ These items are open.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | R6 rebuilt both levels from a clean clone and passes sign-off at both and flat timing. Its floorplan checks, scan flush, IR map, hand-off views and top `--release` run were not run | the top's hold buffer goal is missed, so release 1.1 is not marked. Release 1.0 stays at commit `4de57a4` |
+| Release 1.1 | R6 rebuilt both levels from a clean clone and passes sign-off at both, flat timing and every own script but the cell breakdown. Its hand-off views and the top's `--release` run were not run | the top's hold buffer goal is missed, so release 1.1 is not marked. Release 1.0 stays at commit `4de57a4` |
 | Top hold buffers | 3,188 against the goal of 2,011 (T26) | the second round's recovery removed 277 of the 3,402 and kept 2,560 for 7.5 ps of hold slack at one corner, with 15 ps more at the partitions' inputs. By the constraints' reasoning a port register near the mean arrival needs the most hold delay, and the `clk` port registers lie near it. The ingress holds 1,024 against T19's 690 and egress 677 against 159 |
 
 Sign-off is the installed `signoff` command. The project's own scripts cover only what it does not measure: the scan flush, the four-state check after reset (`tests/xcheck/`), flat timing across the levels, the combined IR tile map, the SLVT share, the floorplan checks, the cell breakdown and the hold buffers' power.
