@@ -122,7 +122,7 @@ Second review
 Verification findings
 ---------------------
 
-Measuring the stated latencies and answering the mutant draws gave three more cases after the reviews. They are kept in the same form.
+Measuring the stated latencies and answering mutants gave four more cases after the reviews. They are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,11 @@ Measuring the stated latencies and answering the mutant draws gave three more ca
      - serious
      - None in the design. ``+test=drops`` drops more than 128 copies for consumer p alone in partition p, then more than 128 for every consumer, and reads every counter each time.
      - ``+test=drops``, which catches that mutant in ``signoff run signoff/sfe_partition.toml --only lock,design,bench,mutants``, where 30 of 30 and 20 of 20 mutants are caught
+   * - 29
+     - A reply taken while its counter's carry still waits for the shared incrementer must add that carry. No run read a counter in the 32 cycles after its low 7 bits wrapped, so a reply that subtracted the carry in place of adding it passed every run.
+     - serious
+     - None in the design. The second bench, ``sfe_counter_tb``, streams events to one consumer in each partition while its port takes a quarter of the cycles, so that consumer drops most copies and wraps about every 150 cycles, and every fourth beat reads one of these counters. It fails unless at least 20 reads are accepted within 16 cycles after the event that wrapped their counter.
+     - ``sfe_counter_tb``, runs ``+seed=1`` and ``+seed=2``, 41 such reads of 600 in each, in the coverage and mutant checks of ``signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants`` (run M2). With the reply subtracting the carry, the mutant check stops at its run without a mutant, where the first wrong reply gives 4294967172 against 122 to 197. With the consumers left unsubscribed, the bench finds no read after a wrap and fails.
 
 Review of the clock plan for release 1.1
 ----------------------------------------

@@ -358,7 +358,7 @@ The ``run`` bit crosses to ``clk`` through ``sfe_synchronizer`` as a level. Done
 Verification
 ------------
 
-The self-checking top-level testbench checks the engine against a reference model written from this specification and *Interface*. The partitions are tested where they stand in the top's bench. The scoreboard checks each consumer's order, that delivered and dropped copies add up to subscribed copies, and the drop counters against the missing copies. It also fails any dropped copy unless at least 32 earlier undropped copies for that consumer were still undelivered when its event was accepted, so a ring that reports full too early is caught. A directed test fills one ring to exactly 32 copies with no drop.
+The self-checking top-level testbench checks the engine against a reference model written from this specification and *Interface*. The partitions are tested where they stand in the top's bench. The scoreboard checks each consumer's order, that delivered and dropped copies add up to subscribed copies, and the drop counters against the missing copies. It also fails any dropped copy unless at least 32 earlier undropped copies for that consumer were still undelivered when its event was accepted, so a ring that reports full too early is caught. A directed test fills one ring to exactly 32 copies with no drop. A second bench, ``sfe_counter_tb``, reads the drop counters of one consumer in each partition while they drop most of their copies, so that replies meet carries still waiting for the shared incrementer. It fails unless at least 20 reads arrive within 16 cycles after a counter's low bits wrap. Sign-off runs it in its coverage and mutant checks, and not in its bench check, which runs the design's own bench alone.
 
 Assertions in the RTL check that no bank sees a read and a write in one cycle and that no ring holds more than 32 entries.
 

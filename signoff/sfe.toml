@@ -19,6 +19,13 @@ lef = "build/sfe_partition/views/sfe_partition.lef"
 gds = "build/sfe_partition/eco/sfe_partition.gds"
 lib = { slow = "build/sfe_partition/views/sfe_partition_slow.lib", typical = "build/sfe_partition/views/sfe_partition_typical.lib", fast = "build/sfe_partition/views/sfe_partition_fast.lib" }
 
+# counter reads while one consumer of each partition drops most copies, so that replies meet pending carries
+[[extra_bench]]
+top = "sfe_counter_tb"
+files = ["tb/sfe_tb_pkg.sv", "tb/sfe_model.sv", "tb/sfe_counter_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfe_func.sdc"]

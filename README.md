@@ -33,7 +33,7 @@ Release 1.0 is built from commit `4de57a4`. Its release run R1 gave SIGNOFF PASS
 | Scan shift | every chain | 4 partition chains and 36 top chains flushed, on the netlists of P17 and T25 | `make scan-flush`, R5 |
 | Partition size | about 22,000 cells | 25,737 after synthesis, 27,990 placed | P19, `make cell-breakdown` |
 | Top size | about 16,000 cells of its own | 24,355 after synthesis, 36,438 routed, 3,188 of them hold buffers | T26, `make cell-breakdown` |
-| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P19, T26 |
+| Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P19, T26, M2 |
 | CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `874e989` with an empty HOME, on an idle machine, in 716 s, the longest step 452 s | `.ci/run` |
 
 ## Release 1.1
@@ -56,7 +56,7 @@ The goals of the table are in the sign-off configurations (slack at both levels 
 
 ## Status
 
-The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes. The bench passes all nine runs at both levels and measures the fixed latencies in each, the gate-level runs pass at both levels, and the mutant and coverage bars are met.
+The RTL of both levels, the reference model and the self-checking testbench are complete at full size, with four replication lanes. The bench passes all nine runs at both levels and measures the fixed latencies in each, the gate-level runs pass at both levels, and the mutant and coverage bars are met. A second bench at the top, `sfe_counter_tb`, reads drop counters just after their low bits wrap. Sign-off runs it only in its coverage and mutant checks, where both of its runs pass (M2). It was added after R6, so no gate-level run has used it yet.
 
 The partition is signed off (P19). Its closing ECO extends the rows that end beside an SRAM's halo over the next M5 strap, which keeps the drop at 0.46% against 0.6%. P19, built in a clean clone, gives the same sign-off figures as the partitions of the release runs R3 to R5.
 
@@ -114,7 +114,7 @@ The project needs these tools, all installed on the build machine and used where
 | Folder | Contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/` | the reference model, the self-checking testbench and the SRAM model used in simulation |
+| `tb/` | the reference model, the self-checking testbench, the drop counter bench (`sfe_counter_tb.sv`) and the SRAM model used in simulation |
 | `constraints/` | SDC for each level and mode (`func`, `shift`, `bist`) |
 | `flow/` | the flow library (`flow/lib/`) and the setup, floorplan, grid, clock and ECO scripts of each level |
 | `signoff/` | the sign-off configurations, the specification's limits and the pending list |
