@@ -34,7 +34,7 @@ Release 1.0 is built from commit `4de57a4`. Its release run R1 gave SIGNOFF PASS
 | Partition size | about 22,000 cells | 25,737 after synthesis, 27,990 placed | P19, `make cell-breakdown` |
 | Top size | about 16,000 cells of its own | 24,355 after synthesis, 36,438 routed, 3,188 of them hold buffers | T26, `make cell-breakdown` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, one survivor that no port can reach | P19, T26, M2 |
-| CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `874e989` with an empty HOME, on an idle machine, in 716 s, the longest step 452 s | `.ci/run` |
+| CI | about 20 minutes | 6 of 6 steps passed in a clean clone of commit `d4aff15` with an empty HOME, on an idle machine, in 641 s, the longest step 375 s | `.ci/run` |
 
 ## Release 1.1
 
